@@ -254,7 +254,8 @@ the output stream behaves as follows.
   length. Beats that the pass had written but that were not yet presented are
   replaced by zero beats.
 * A ``clk_dec`` reset: the frame is dropped, and ``dec_out_valid`` is low from
-  the first ``clk_dec`` edge of the reset on.
+  the third ``clk_dec`` rising edge of the reset on, because the reset passes
+  through the two-stage synchronizer of its domain first.
 
 A new pass can start only once the previous frame is complete.
 
