@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show with a failing case.
+A second reading of the plan and the requirements gave the cases S1 to S6.
+Every row below was fixed in the plan or the specification, and names the
+bench run (``test=NAME`` of the top-level testbench) or the flow run that
+covers it. A row whose test is missing or failing is listed as a miss in the
+README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A full pass spans 41,478 tap positions against 41,472 samples, so the
+       fetch waits for word -1 or reads unwritten words and an unknown value
+       spreads through the loop. A late, missing or early end marker
+       overwrites or mixes sectors.
+     - serious
+     - Capture counts against the length copied at arming and never writes
+       past its window. A start marker restarts at word 0. Taps outside the
+       captured samples read as zero in the RTL and the model.
+     - ``test=markers``, every pass compared with the model,
+       four-state simulation
+   * - DR2
+     - Back-pressure on the output lets bubbles into the loop, so the loop
+       delay and the outputs depend on the phase of ``clk_dec``.
+     - serious
+     - The loop pipeline advances as one unit under a registered stall
+       decided a cycle ahead.
+     - ``test=stalls``
+   * - DR3
+     - A reset of one side of the ``clk_core``/``clk_cfg`` command path
+       fires stale commands, and a START written during a ``clk_core``
+       reset is lost with an OKAY response.
+     - serious
+     - Each detector loads its copy during either reset and one cycle
+       after. A command write during a ``clk_core`` reset gets SLVERR.
+     - ``test=cfg_reset``, ``test=core_reset``
+   * - DR4
+     - A bank gated by a handshake gets no clock during reset, so outputs
+       such as ``dec_out_valid`` stay high or unknown.
+     - serious
+     - Every clock gate's functional enable includes its domain's reset.
+     - ``test=resets``, four-state simulation
+   * - DR5
+     - Resetting the output FIFO on a ``clk_core`` reset drops a presented
+       beat and cuts the frame short, so the decoder misframes every later
+       pass.
+     - serious
+     - The ``clk_dec`` side is reset only by ``rst_dec_n``, holds a
+       presented beat, and completes an aborted frame with zero beats.
+     - ``test=core_reset``, ``test=abort``
+   * - DR6
+     - Scan clock muxes at three edges give over 350 ps of insertion in
+       shift mode.
+     - serious
+     - The clock pins and their muxes stand together at the middle of the
+       north edge (``clk_dec`` at the south), and the functional trees are
+       balanced to one insertion.
+     - clock report on the routed layout (not run yet)
+   * - DR7
+     - Early macro clock taps push skew over 80 ps, and hold at the macro
+       inputs fails at FF.
+     - serious
+     - Macro clock pins count in the skew figure, with a lead of about
+       30 ps, and two hold cells per live macro input are budgeted.
+     - clock and hold reports on the routed layout (not run yet)
+   * - DR8
+     - A centred macro row leaves 15 um bands, too small for an upright
+       64x64 macro.
+     - serious
+     - The macro row is flush with the south edge, with one band above it.
+     - floorplan check in CI
+   * - DR9
+     - At P = 5 the last group has a lane beyond the sector.
+     - minor
+     - Lanes beyond the sector length are masked in the output and the
+       error sum.
+     - ``test=stalls`` (lengths 2,003 and 1,501), ``test=workload`` at P = 5
+   * - DR10
+     - FREEZE with START runs a pass on the previous sector's soft set.
+     - minor
+     - The soft-set flag is cleared by FREEZE, RELEASE, every reset and the
+       first beat of a load.
+     - ``test=commands``
+   * - DR11
+     - The band height depends on the synthesized area.
+     - minor
+     - The outline is sized from the synthesized area plus the expected
+       growth when the band cannot hold its logic.
+     - floorplan check and the first placement record
+   * - DR12
+     - ``clk_cfg`` matched to ``clk_core`` at SS drifts early at FF.
+     - minor
+     - ``clk_cfg`` is rooted with ``clk_core``, and the remaining padding is
+       budgeted.
+     - hold report by group and corner (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The soft-set flag survives a pass, so a second START runs on stale
+       decisions and can deadlock with a decoder that offers its next load
+       first.
+     - serious
+     - Starting a pass clears the soft-set flag, so every pass waits for a
+       new complete load.
+     - ``test=commands``
+   * - S2
+     - A ``clk_core`` reset clears the output FIFO's write pointer while the
+       read pointer survives, so the next frame starts with stale beats.
+     - serious
+     - The output FIFO's pointers are reset only by ``rst_dec_n``. After an
+       aborted frame the read pointer is set to the write pointer, and a new
+       pass waits for the frame to end.
+     - ``test=core_reset``, ``test=abort``
+   * - S3
+     - FREEZE or RELEASE can act on a different sector from the one that was
+       decoded.
+     - serious
+     - Every start marker is numbered, the held sector's number is in
+       STATUS, and FREEZE and RELEASE carry the number and are rejected on a
+       mismatch.
+     - ``test=commands``
+   * - S4
+     - With any frequency offset the end marker misses the exact count, so
+       the sector is lost or its tail is not stored.
+     - serious
+     - The end marker is accepted within about 0.75% of the nominal count,
+       and the captured count bounds the zero taps.
+     - ``test=stalls`` (offset and slip cases), ``test=markers``
+   * - S5
+     - A soft load taken before FREEZE is discarded by FREEZE, and the retry
+       hangs.
+     - serious
+     - Loads are taken only in FROZEN, so a load offered earlier waits.
+       A load cut by RELEASE or a ``clk_core`` reset is drained to its last
+       mark.
+     - ``test=commands``
+   * - S6
+     - An event that happens during a ``clk_cfg`` reset is never reported.
+     - serious
+     - Events cross as levels held until acknowledged, and the register
+       file's copies are cleared by its reset.
+     - ``test=cfg_reset``
