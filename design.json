@@ -13,7 +13,12 @@
     "rtl/datr_sample_store.sv",
     "rtl/datr_soft_store.sv",
     "rtl/datr_fetch.sv",
+    "rtl/datr_interp_csa.sv",
+    "rtl/datr_interp_lane.sv",
     "rtl/datr_interp.sv",
+    "rtl/datr_loop_detector.sv",
+    "rtl/datr_loop_filter.sv",
+    "rtl/datr_loop_adder.sv",
     "rtl/datr_loop.sv",
     "rtl/datr_output.sv",
     "rtl/datr_regs.sv",
@@ -22,30 +27,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.925, "target_ns": 0.925},
-    {"port": "clk_cfg", "period_ns": 1.85, "target_ns": 1.85},
-    {"port": "clk_dec", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.925,
+      "target_ns": 0.925
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.85,
+      "target_ns": 1.85
+    },
+    {
+      "port": "clk_dec",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_dec_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_dec_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "datr_tb",
-    "files": ["tb/datr_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/datr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/datr_model.py",
-  "macros": ["fakeram7_256x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/datr_func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/datr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
