@@ -400,21 +400,21 @@ def print_groups(result, first, last):
 def parse_package(path):
     with open(path) as handle:
         text = handle.read()
-    rows = []
+    rows = {}
     for number, line in enumerate(text.splitlines(), 1):
-        if not line.lstrip().startswith("'{"):
+        if "coef_row =" not in line or "default" in line:
             continue
-        body = re.fullmatch(r"\s*'\{(.*)\},?\s*", line)
+        body = re.fullmatch(r"\s*5'd(\d+): coef_row = \{(.*)\};\s*", line)
         if not body:
             raise SystemExit(f"{path}:{number}: cannot parse row")
         row = []
-        for item in body.group(1).split(","):
+        for item in body.group(2).split(","):
             literal = re.fullmatch(rf"\s*(-?){WIDTH}'sd(\d+)\s*", item)
             if not literal:
                 raise SystemExit(f"{path}:{number}: cannot parse value '{item.strip()}'")
             row.append(-int(literal.group(2)) if literal.group(1) else int(literal.group(2)))
-        rows.append(row)
-    return rows
+        rows[int(body.group(1))] = list(reversed(row))
+    return [rows[phase] for phase in sorted(rows)]
 
 
 def table_faults(table):

@@ -2,38 +2,43 @@
 package datr_coef_pkg;
   localparam int COEF_PHASES = 32;
   localparam int COEF_TAPS = 8;
-  localparam logic signed [8:0] COEF [COEF_PHASES][COEF_TAPS] = '{
-    '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0},
-    '{9'sd0, 9'sd1, -9'sd3, 9'sd127, 9'sd4, -9'sd1, 9'sd0, 9'sd0},
-    '{-9'sd1, 9'sd2, -9'sd7, 9'sd127, 9'sd8, -9'sd2, 9'sd1, 9'sd0},
-    '{-9'sd1, 9'sd3, -9'sd9, 9'sd126, 9'sd12, -9'sd4, 9'sd1, 9'sd0},
-    '{-9'sd1, 9'sd4, -9'sd12, 9'sd124, 9'sd16, -9'sd5, 9'sd2, 9'sd0},
-    '{-9'sd1, 9'sd5, -9'sd14, 9'sd122, 9'sd21, -9'sd7, 9'sd2, 9'sd0},
-    '{-9'sd1, 9'sd5, -9'sd16, 9'sd120, 9'sd26, -9'sd8, 9'sd2, 9'sd0},
-    '{-9'sd2, 9'sd6, -9'sd18, 9'sd118, 9'sd31, -9'sd10, 9'sd3, 9'sd0},
-    '{-9'sd2, 9'sd6, -9'sd19, 9'sd116, 9'sd36, -9'sd11, 9'sd3, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd20, 9'sd111, 9'sd41, -9'sd12, 9'sd4, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd21, 9'sd109, 9'sd46, -9'sd14, 9'sd4, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd21, 9'sd103, 9'sd52, -9'sd15, 9'sd5, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd22, 9'sd100, 9'sd57, -9'sd16, 9'sd5, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd22, 9'sd95, 9'sd63, -9'sd18, 9'sd6, -9'sd1},
-    '{-9'sd2, 9'sd7, -9'sd21, 9'sd90, 9'sd68, -9'sd19, 9'sd6, -9'sd1},
-    '{-9'sd1, 9'sd7, -9'sd21, 9'sd84, 9'sd74, -9'sd20, 9'sd6, -9'sd1},
-    '{-9'sd1, 9'sd7, -9'sd20, 9'sd77, 9'sd79, -9'sd20, 9'sd7, -9'sd1},
-    '{-9'sd1, 9'sd6, -9'sd20, 9'sd74, 9'sd84, -9'sd21, 9'sd7, -9'sd1},
-    '{-9'sd1, 9'sd6, -9'sd19, 9'sd68, 9'sd90, -9'sd21, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd6, -9'sd18, 9'sd63, 9'sd95, -9'sd22, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd5, -9'sd16, 9'sd57, 9'sd100, -9'sd22, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd5, -9'sd15, 9'sd52, 9'sd103, -9'sd21, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd4, -9'sd14, 9'sd46, 9'sd109, -9'sd21, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd4, -9'sd12, 9'sd41, 9'sd111, -9'sd20, 9'sd7, -9'sd2},
-    '{-9'sd1, 9'sd3, -9'sd11, 9'sd36, 9'sd116, -9'sd19, 9'sd6, -9'sd2},
-    '{9'sd0, 9'sd3, -9'sd10, 9'sd31, 9'sd118, -9'sd18, 9'sd6, -9'sd2},
-    '{9'sd0, 9'sd2, -9'sd8, 9'sd26, 9'sd120, -9'sd16, 9'sd5, -9'sd1},
-    '{9'sd0, 9'sd2, -9'sd7, 9'sd21, 9'sd122, -9'sd14, 9'sd5, -9'sd1},
-    '{9'sd0, 9'sd2, -9'sd5, 9'sd16, 9'sd124, -9'sd12, 9'sd4, -9'sd1},
-    '{9'sd0, 9'sd1, -9'sd4, 9'sd12, 9'sd126, -9'sd9, 9'sd3, -9'sd1},
-    '{9'sd0, 9'sd1, -9'sd2, 9'sd8, 9'sd127, -9'sd7, 9'sd2, -9'sd1},
-    '{9'sd0, 9'sd0, -9'sd1, 9'sd4, 9'sd127, -9'sd3, 9'sd1, 9'sd0}
-  };
+
+  // One phase, tap t in bits 9t+8:9t (tap 7 first below)
+  function automatic logic [71:0] coef_row(input logic [4:0] phase);
+    case (phase)
+      5'd0: coef_row = {9'sd0, 9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0};
+      5'd1: coef_row = {9'sd0, 9'sd0, -9'sd1, 9'sd4, 9'sd127, -9'sd3, 9'sd1, 9'sd0};
+      5'd2: coef_row = {9'sd0, 9'sd1, -9'sd2, 9'sd8, 9'sd127, -9'sd7, 9'sd2, -9'sd1};
+      5'd3: coef_row = {9'sd0, 9'sd1, -9'sd4, 9'sd12, 9'sd126, -9'sd9, 9'sd3, -9'sd1};
+      5'd4: coef_row = {9'sd0, 9'sd2, -9'sd5, 9'sd16, 9'sd124, -9'sd12, 9'sd4, -9'sd1};
+      5'd5: coef_row = {9'sd0, 9'sd2, -9'sd7, 9'sd21, 9'sd122, -9'sd14, 9'sd5, -9'sd1};
+      5'd6: coef_row = {9'sd0, 9'sd2, -9'sd8, 9'sd26, 9'sd120, -9'sd16, 9'sd5, -9'sd1};
+      5'd7: coef_row = {9'sd0, 9'sd3, -9'sd10, 9'sd31, 9'sd118, -9'sd18, 9'sd6, -9'sd2};
+      5'd8: coef_row = {-9'sd1, 9'sd3, -9'sd11, 9'sd36, 9'sd116, -9'sd19, 9'sd6, -9'sd2};
+      5'd9: coef_row = {-9'sd1, 9'sd4, -9'sd12, 9'sd41, 9'sd111, -9'sd20, 9'sd7, -9'sd2};
+      5'd10: coef_row = {-9'sd1, 9'sd4, -9'sd14, 9'sd46, 9'sd109, -9'sd21, 9'sd7, -9'sd2};
+      5'd11: coef_row = {-9'sd1, 9'sd5, -9'sd15, 9'sd52, 9'sd103, -9'sd21, 9'sd7, -9'sd2};
+      5'd12: coef_row = {-9'sd1, 9'sd5, -9'sd16, 9'sd57, 9'sd100, -9'sd22, 9'sd7, -9'sd2};
+      5'd13: coef_row = {-9'sd1, 9'sd6, -9'sd18, 9'sd63, 9'sd95, -9'sd22, 9'sd7, -9'sd2};
+      5'd14: coef_row = {-9'sd1, 9'sd6, -9'sd19, 9'sd68, 9'sd90, -9'sd21, 9'sd7, -9'sd2};
+      5'd15: coef_row = {-9'sd1, 9'sd6, -9'sd20, 9'sd74, 9'sd84, -9'sd21, 9'sd7, -9'sd1};
+      5'd16: coef_row = {-9'sd1, 9'sd7, -9'sd20, 9'sd79, 9'sd77, -9'sd20, 9'sd7, -9'sd1};
+      5'd17: coef_row = {-9'sd1, 9'sd7, -9'sd21, 9'sd84, 9'sd74, -9'sd20, 9'sd6, -9'sd1};
+      5'd18: coef_row = {-9'sd2, 9'sd7, -9'sd21, 9'sd90, 9'sd68, -9'sd19, 9'sd6, -9'sd1};
+      5'd19: coef_row = {-9'sd2, 9'sd7, -9'sd22, 9'sd95, 9'sd63, -9'sd18, 9'sd6, -9'sd1};
+      5'd20: coef_row = {-9'sd2, 9'sd7, -9'sd22, 9'sd100, 9'sd57, -9'sd16, 9'sd5, -9'sd1};
+      5'd21: coef_row = {-9'sd2, 9'sd7, -9'sd21, 9'sd103, 9'sd52, -9'sd15, 9'sd5, -9'sd1};
+      5'd22: coef_row = {-9'sd2, 9'sd7, -9'sd21, 9'sd109, 9'sd46, -9'sd14, 9'sd4, -9'sd1};
+      5'd23: coef_row = {-9'sd2, 9'sd7, -9'sd20, 9'sd111, 9'sd41, -9'sd12, 9'sd4, -9'sd1};
+      5'd24: coef_row = {-9'sd2, 9'sd6, -9'sd19, 9'sd116, 9'sd36, -9'sd11, 9'sd3, -9'sd1};
+      5'd25: coef_row = {-9'sd2, 9'sd6, -9'sd18, 9'sd118, 9'sd31, -9'sd10, 9'sd3, 9'sd0};
+      5'd26: coef_row = {-9'sd1, 9'sd5, -9'sd16, 9'sd120, 9'sd26, -9'sd8, 9'sd2, 9'sd0};
+      5'd27: coef_row = {-9'sd1, 9'sd5, -9'sd14, 9'sd122, 9'sd21, -9'sd7, 9'sd2, 9'sd0};
+      5'd28: coef_row = {-9'sd1, 9'sd4, -9'sd12, 9'sd124, 9'sd16, -9'sd5, 9'sd2, 9'sd0};
+      5'd29: coef_row = {-9'sd1, 9'sd3, -9'sd9, 9'sd126, 9'sd12, -9'sd4, 9'sd1, 9'sd0};
+      5'd30: coef_row = {-9'sd1, 9'sd2, -9'sd7, 9'sd127, 9'sd8, -9'sd2, 9'sd1, 9'sd0};
+      5'd31: coef_row = {9'sd0, 9'sd1, -9'sd3, 9'sd127, 9'sd4, -9'sd1, 9'sd0, 9'sd0};
+      default: coef_row = '0;
+    endcase
+  endfunction
 endpackage
