@@ -70,16 +70,25 @@
     "files": [
       "tb/datr_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=markers",
+      "+test=commands",
+      "+test=abort",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_sweep",
+      "+test=axi"
     ]
   },
   "spec": "doc/spec.rst",

@@ -32,7 +32,7 @@ First review
        past its window. A start marker restarts at word 0. Taps outside the
        captured samples read as zero in the RTL and the model.
      - ``test=markers``, every pass compared with the model,
-       four-state simulation
+       four-state simulation (not written yet)
    * - DR2
      - Back-pressure on the output lets bubbles into the loop, so the loop
        delay and the outputs depend on the phase of ``clk_dec``.
@@ -47,13 +47,13 @@ First review
      - serious
      - Each detector loads its copy during either reset and one cycle
        after. A command write during a ``clk_core`` reset gets SLVERR.
-     - ``test=cfg_reset``, ``test=core_reset``
+     - ``test=resets``, ``test=reset_sweep``, ``test=abort``
    * - DR4
      - A bank gated by a handshake gets no clock during reset, so outputs
        such as ``dec_out_valid`` stay high or unknown.
      - serious
      - Every clock gate's functional enable includes its domain's reset.
-     - ``test=resets``, four-state simulation
+     - ``test=resets``, four-state simulation (not written yet)
    * - DR5
      - Resetting the output FIFO on a ``clk_core`` reset drops a presented
        beat and cuts the frame short, so the decoder misframes every later
@@ -61,7 +61,7 @@ First review
      - serious
      - The ``clk_dec`` side is reset only by ``rst_dec_n``, holds a
        presented beat, and completes an aborted frame with zero beats.
-     - ``test=core_reset``, ``test=abort``
+     - ``test=abort``
    * - DR6
      - Scan clock muxes at three edges give over 350 ps of insertion in
        shift mode.
@@ -135,7 +135,7 @@ Second review
      - The output FIFO's pointers are reset only by ``rst_dec_n``. After an
        aborted frame the read pointer is set to the write pointer, and a new
        pass waits for the frame to end.
-     - ``test=core_reset``, ``test=abort``
+     - ``test=abort``
    * - S3
      - FREEZE or RELEASE can act on a different sector from the one that was
        decoded.
@@ -164,4 +164,4 @@ Second review
      - serious
      - Events cross as levels held until acknowledged, and the register
        file's copies are cleared by its reset.
-     - ``test=cfg_reset``
+     - ``test=commands``, ``test=reset_sweep``
