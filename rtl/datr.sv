@@ -1,7 +1,7 @@
 // DATR top level
 
 module datr #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
