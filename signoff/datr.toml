@@ -40,3 +40,10 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_dec_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by datr_reset_sync in every domain that uses it"
+
+# functional ports and resets in shift mode carry the scan budget
+[[timing.port]]
+name = ["fe_*", "dec_*", "cfg_*", "rst_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
