@@ -30,7 +30,11 @@ module datr_soft_store #(
   localparam int BEAT_VALUES = 21;
   localparam int WORD_VALUES = 84;
   localparam bit SPLIT = (WORD_VALUES % LANES) != 0;
-  localparam int SLOTS = SPLIT ? WORD_VALUES + LANES - 1 : WORD_VALUES;
+  localparam int CARRY = LANES - 1;
+  localparam int STARTS = SPLIT ? LANES : 1;
+  localparam int WORD_ROWS = (WORD_VALUES + (SPLIT ? CARRY : 0) + LANES - 1) / LANES;
+  localparam int ROW_VALUES = WORD_ROWS * LANES;
+  localparam int ROWS = WORD_ROWS + 1;
   localparam int ROOM = 61;
 
   // clk_dec side
@@ -88,31 +92,39 @@ module datr_soft_store #(
 
   // Read side
   logic                active;
-  logic [6:0]          count;
+  logic [4:0]          full_rows;
   logic                shown;
   logic                take;
-  logic [6:0]          count_taken;
-  logic [6:0]          after_take;
-  logic                append_idle;
+  logic                staged_at_empty;
+  logic                land_low;
+  logic                land_high;
   logic                append_taken;
   logic                append;
+  logic [4:0]          rows_taken;
+  logic [4:0]          rows_idle;
+  logic [4:0]          rows_next;
+  logic                word_staged;
+  logic                staged_next;
   logic                fetch;
-  logic [2:0]          position_idle;
-  logic [2:0]          position_taken;
-  logic [6:0]          count_next;
-  logic                next_valid;
-  logic                next_valid_next;
-  logic                next_select;
+  logic                reading;
+  logic                stage_load;
   logic [8:0]          read_word;
-  logic [255:0]        next_word;
-  logic [2:0]          buffer [SLOTS];
-  logic [2:0]          buffer_idle [SLOTS];
-  logic [2:0]          buffer_taken [SLOTS];
+  logic [8:0]          fetch_word;
+  logic [2:0]          start_lane;
+  logic [STARTS-1:0]   source [2];
+  logic [STARTS-1:0]   source_next [2];
+  logic [4:0]          staged_rows;
+  logic [3*CARRY-1:0]  carry_values;
+  logic [3*ROW_VALUES-1:0] aligned;
+  logic [3*LANES-1:0]  staged [WORD_ROWS];
+  logic [3*LANES-1:0]  buffer [ROWS];
+  logic [3*LANES-1:0]  buffer_next [ROWS];
   logic [255:0]        macro_data [2];
   logic [1:0]          write_hit;
   logic [1:0]          read_hit;
   logic [7:0]          macro_addr;
   logic                fetch_gclk;
+  logic                stage_gclk;
   logic                buffer_gclk;
 
   assign dec_side_rst_n = dec_rst_n & core_rst_dec_n;
@@ -357,11 +369,11 @@ module datr_soft_store #(
   end
 
   // Share both macros between the load and the read
-  assign macro_addr = write_pending ? write_addr[7:0] : read_word[7:0];
+  assign macro_addr = write_pending ? write_addr[7:0] : fetch_word[7:0];
 
   for (genvar index = 0; index < 2; index++) begin : g_hit
     assign write_hit[index] = write_pending & (write_addr[8] == 1'(index));
-    assign read_hit[index] = fetch & (read_word[8] == 1'(index));
+    assign read_hit[index] = fetch & (fetch_word[8] == 1'(index));
   end
 
   datr_sram_sp u_ram0 (
@@ -384,32 +396,15 @@ module datr_soft_store #(
     .scan_en (scan_en)
   );
 
-  // Read the set in order, P values per take
-  assign shown = count >= 7'(LANES);
-  assign take = soft_take & shown;
-  assign count_taken = count - 7'(LANES);
+  // Fetch into an empty stage, from word 0 at a rewind
+  assign fetch_word = soft_rewind ? 9'd0 : read_word;
+  assign fetch = ~write_pending & (soft_rewind | (active & ~word_staged & ~reading));
+  assign stage_load = reading & ~soft_rewind;
 
-  // Prepare both outcomes from registers, so that soft_take only selects
-  assign append_idle = active & next_valid & ~shown;
-  assign append_taken = active & next_valid & (count < 7'(2 * LANES));
-  assign position_idle = SPLIT ? count[2:0] : 3'd0;
-  assign position_taken = SPLIT ? count_taken[2:0] : 3'd0;
-  assign append = take ? append_taken : append_idle;
-  assign after_take = take ? count_taken : count;
-  // Fetch the following word a cycle after the append, which keeps soft_take away from the macro pins.
-  assign fetch = active & ~next_valid & ~soft_rewind & ~write_pending;
-  assign count_next = soft_rewind ? 7'd0 : after_take + (append ? 7'(WORD_VALUES) : 7'd0);
-  assign next_word = next_select ? macro_data[1] : macro_data[0];
-
-  always_comb begin
-    if (soft_rewind) begin
-      next_valid_next = 1'b0;
-    end else if (fetch) begin
-      next_valid_next = 1'b1;
-    end else if (append) begin
-      next_valid_next = 1'b0;
-    end else begin
-      next_valid_next = next_valid;
+  // Select the macro and start lane one-hot
+  for (genvar index = 0; index < 2; index++) begin : g_source
+    for (genvar lane = 0; lane < STARTS; lane++) begin : g_lane
+      assign source_next[index][lane] = (fetch_word[8] == 1'(index)) & (soft_rewind ? (lane == 0) : (start_lane == 3'(lane)));
     end
   end
 
@@ -423,66 +418,142 @@ module datr_soft_store #(
   always_ff @(posedge fetch_gclk) begin
     if (!core_rst_n) begin
       read_word <= 9'd0;
-      next_select <= 1'b0;
-    end else if (soft_rewind) begin
+      source[0] <= '0;
+      source[1] <= '0;
+    end else if (fetch) begin
+      read_word <= fetch_word + 9'd1;
+      source[0] <= source_next[0];
+      source[1] <= source_next[1];
+    end else begin
       read_word <= 9'd0;
-    end else begin
-      read_word <= read_word + 9'd1;
-      next_select <= read_word[8];
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      active <= 1'b0;
-      count <= 7'd0;
-      next_valid <= 1'b0;
-      soft_ready <= 1'b0;
-    end else begin
-      active <= active | soft_rewind;
-      count <= count_next;
-      next_valid <= next_valid_next;
-      soft_ready <= (active | soft_rewind) & (count_next >= 7'(LANES)) & ((count_next >= 7'(2 * LANES)) | next_valid_next);
-    end
-  end
-
-  // Shift out the taken group and append the next word behind the rest
+  // Align the word to whole groups
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      buffer_idle[slot] = buffer[slot];
-      if (slot + LANES < SLOTS) begin
-        buffer_taken[slot] = buffer[slot+LANES];
-      end else begin
-        buffer_taken[slot] = 3'd0;
-      end
-      for (int shift = 0; shift < LANES; shift++) begin
-        if ((slot >= shift) && (slot - shift < WORD_VALUES)) begin
-          if (append_idle && (position_idle == 3'(shift))) begin
-            buffer_idle[slot] = next_word[3*(slot-shift)+:3];
-          end
-          if (append_taken && (position_taken == 3'(shift))) begin
-            buffer_taken[slot] = next_word[3*(slot-shift)+:3];
-          end
+    aligned = '0;
+    for (int value = 0; value < ROW_VALUES; value++) begin
+      for (int lane = 0; lane < STARTS; lane++) begin
+        if (value < lane) begin
+          aligned[3*value+:3] |= {3{source[0][lane] | source[1][lane]}} & carry_values[3*(value+CARRY-lane)+:3];
+        end else if (value - lane < WORD_VALUES) begin
+          aligned[3*value+:3] |= {3{source[0][lane]}} & macro_data[0][3*(value-lane)+:3];
+          aligned[3*value+:3] |= {3{source[1][lane]}} & macro_data[1][3*(value-lane)+:3];
         end
       end
     end
   end
 
+  datr_clock_gate u_stage_gate (
+    .clk         (clk_core),
+    .enable      (stage_load | ~core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk) begin
+    for (int row = 0; row < WORD_ROWS; row++) begin
+      staged[row] <= aligned[3*LANES*row+:3*LANES];
+    end
+    carry_values <= (|source[1]) ? macro_data[1][3*(WORD_VALUES-CARRY)+:3*CARRY] : macro_data[0][3*(WORD_VALUES-CARRY)+:3*CARRY];
+  end
+
+  // Track the start lane of the next word
+  if (SPLIT) begin : g_split
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        start_lane <= 3'd0;
+        staged_rows <= 5'd0;
+      end else if (soft_rewind) begin
+        start_lane <= 3'd0;
+      end else if (stage_load) begin
+        start_lane <= 3'((32'(start_lane) + WORD_VALUES) % LANES);
+        staged_rows <= 5'((32'(start_lane) + WORD_VALUES) / LANES);
+      end
+    end
+  end else begin : g_whole
+    assign start_lane = 3'd0;
+    assign staged_rows = 5'(WORD_VALUES / LANES);
+  end
+
+  // Read the set in order, P values per take
+  assign take = soft_take & shown;
+
+  // The staged word lands at row 0 or 1, over the partial row. Its first row repeats the values of the partial row, so nothing is lost.
+  assign append_taken = land_low | land_high;
+  assign append = take ? append_taken : staged_at_empty;
+  assign rows_taken = full_rows - 5'd1 + (append_taken ? staged_rows : 5'd0);
+  assign rows_idle = full_rows + (staged_at_empty ? staged_rows : 5'd0);
+  assign rows_next = soft_rewind ? 5'd0 : take ? rows_taken : rows_idle;
+
+  always_comb begin
+    if (soft_rewind) begin
+      staged_next = 1'b0;
+    end else if (stage_load) begin
+      staged_next = 1'b1;
+    end else if (append) begin
+      staged_next = 1'b0;
+    end else begin
+      staged_next = word_staged;
+    end
+  end
+
+  // Update the read state
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      active <= 1'b0;
+      reading <= 1'b0;
+      word_staged <= 1'b0;
+      full_rows <= 5'd0;
+      shown <= 1'b0;
+      staged_at_empty <= 1'b0;
+      land_low <= 1'b0;
+      land_high <= 1'b0;
+      soft_ready <= 1'b0;
+    end else begin
+      active <= active | soft_rewind;
+      reading <= fetch;
+      word_staged <= staged_next;
+      full_rows <= rows_next;
+      shown <= rows_next != 5'd0;
+      staged_at_empty <= staged_next & (rows_next == 5'd0);
+      land_low <= staged_next & (rows_next <= 5'd1);
+      land_high <= staged_next & (rows_next == 5'd2);
+      soft_ready <= (rows_next >= 5'd2) | (staged_next & (rows_next == 5'd1));
+    end
+  end
+
+  // Shift out the taken group, or land the staged word
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (row + 1 < ROWS) begin
+        buffer_next[row] = buffer[row+1];
+      end else begin
+        buffer_next[row] = '0;
+      end
+      if ((row < WORD_ROWS) && land_low) begin
+        buffer_next[row] = staged[row];
+      end
+      if ((row >= 1) && land_high) begin
+        buffer_next[row] = staged[row-1];
+      end
+    end
+  end
+
+  // Clock the buffer only on a take or on a landing into an empty buffer. The late soft_take then reaches the clock gate and never the data path.
   datr_clock_gate u_buffer_gate (
     .clk         (clk_core),
-    .enable      (take | append | ~core_rst_n),
+    .enable      (soft_take | staged_at_empty | ~core_rst_n),
     .test_enable (scan_en),
     .gclk        (buffer_gclk)
   );
 
   always_ff @(posedge buffer_gclk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      buffer[slot] <= take ? buffer_taken[slot] : buffer_idle[slot];
+    for (int row = 0; row < ROWS; row++) begin
+      buffer[row] <= buffer_next[row];
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign soft_values[3*lane+2:3*lane] = buffer[lane];
-  end
+  assign soft_values = buffer[0];
 
 endmodule
