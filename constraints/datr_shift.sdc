@@ -1,0 +1,46 @@
+# DATR shift mode constraints
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+
+# Select scan_clk in all three clock muxes.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Keep every scan flop on its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# hold margin and derates
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the macros by 10%, because their Liberty is typical only. Their setup
+# and hold checks grow in both directions, since a smaller check would help.
+set macros [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+set_timing_derate -early 1.10 -cell_check $macros
+set_timing_derate -late 1.10 -cell_check $macros
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival scan_clk]
+
+# scan
+set_input_delay {*}$scan_reference -max 2000 [get_ports scan_in*]
+set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_reference -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
+
+# functional ports, which the tester holds or ignores while it shifts
+set functional_inputs [get_ports {fe_* dec_* cfg_* rst_*} -filter "direction == input"]
+set functional_outputs [get_ports {dec_* cfg_*} -filter "direction == output"]
+set_input_delay {*}$scan_reference -max 2000 $functional_inputs
+set_input_delay {*}$scan_reference -min 0 $functional_inputs
+set_output_delay {*}$scan_reference -max 2000 $functional_outputs
+set_output_delay {*}$scan_reference -min 0 $functional_outputs

@@ -1,0 +1,116 @@
+# DATR flow settings
+
+# platform
+set kit $::env(FLOW_HOME)/platforms/asap7
+set platform(vts) {LVT RVT SLVT}
+set platform(corner) SS
+set platform(tech_lef) $kit/lef/asap7_tech_1x_201209.lef
+set platform(macros) {fakeram7_256x256 fakeregfile_64x64}
+set platform(site) asap7sc7p5t
+set platform(tracks) $kit/openRoad/make_tracks.tcl
+set platform(rc) $kit/setRC.tcl
+
+# Collect the cell LEFs and the slow-corner Liberty of every threshold flavour in use.
+set platform(cell_lefs) {}
+set platform(libs) {}
+foreach vt $platform(vts) {
+    set tag [string map {VT {}} $vt]
+    lappend platform(cell_lefs) $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    lappend platform(libs) \
+        $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_$platform(corner)_nldm_211120.lib.gz \
+        $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_$platform(corner)_nldm_220122.lib.gz \
+        $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_$platform(corner)_nldm_211120.lib.gz \
+        $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_$platform(corner)_nldm_211120.lib.gz \
+        $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_$platform(corner)_nldm_220123.lib
+}
+set platform(macro_lefs) {}
+set platform(macro_libs) {}
+foreach macro $platform(macros) {
+    lappend platform(macro_lefs) $kit/lef/$macro.lef
+    lappend platform(macro_libs) $kit/lib/NLDM/$macro.lib
+}
+
+# The first flavour gives the flip-flops, clock cells and ties.
+set platform(primary) [string map {VT {}} [lindex $platform(vts) 0]]
+set platform(tie_low) TIELOx1_ASAP7_75t_$platform(primary)
+set platform(tie_high) TIEHIx1_ASAP7_75t_$platform(primary)
+set platform(tap) TAPCELL_ASAP7_75t_$platform(primary)
+set platform(buffer) BUFx2_ASAP7_75t_$platform(primary)
+
+# synthesis
+set synth(top) datr
+
+# Bar DFFHQx4, which has no scan twin, and the cells the scan swap and the
+# wrappers place by hand.
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth(abc_delay) 925
+set synth(abc_driver) BUFx2_ASAP7_75t_$platform(primary)
+set synth(abc_load) 3.898
+
+# scan flop swap
+set scan(flop) SDFHx1_ASAP7_75t_$platform(primary)
+set scan(plain) DFFHQNx*
+set scan(enable_port) scan_en
+set scan(tie_fanout) 64
+set scan(chains) 16
+set scan(balance) 0.05
+
+# floorplan
+set floorplan(utilisation) 0.53
+set floorplan(growth) 0.0
+set floorplan(aspect) 3.5
+set floorplan(core_margin) 2.16
+set floorplan(macro_height) 84.0
+set floorplan(band_min) 14.0
+set floorplan(channel) 16.2
+set floorplan(halo) 1.0
+set floorplan(east_region) 44.0
+set floorplan(tap_distance) 25
+set floorplan(row_min_width) 14
+set floorplan(pin_layer_horizontal) M4
+set floorplan(pin_layer_vertical) M5
+set floorplan(clock_pin_pitch) 1.0
+set floorplan(sample_rams) {u_sample_store.u_ram0.u_macro u_sample_store.u_ram1.u_macro u_sample_store.u_ram2.u_macro u_sample_store.u_ram3.u_macro}
+set floorplan(soft_rams) {u_soft_store.u_ram0.u_macro u_soft_store.u_ram1.u_macro}
+set floorplan(fifo_rams) {u_output.u_fifo.u_ram.u_macro u_soft_store.u_fifo.u_ram.u_macro}
+set floorplan(north_clocks) {clk_core clk_cfg scan_clk rst_core_n}
+set floorplan(south_clocks) {clk_dec rst_dec_n}
+set floorplan(clock_muxes) {clk_core u_clk_core_mux clk_cfg u_clk_cfg_mux clk_dec u_clk_dec_mux}
+set floorplan(signal_layers) M2-M7
+set floorplan(clock_layers) M4-M7
+set floorplan(layer_adjustment) 0.25
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.4
+set pdn(m7_pitch) 21.6
+set pdn(m7_offset) 10.0
+set pdn(mesh_width) 1.6
+set pdn(mesh_spacing) 0.4
+set pdn(m8_pitch) 21.6
+set pdn(m8_offset) 4.0
+set pdn(m9_pitch) 21.6
+set pdn(m9_offset) 4.0
+set pdn(cut_pitch_m6_m7) {0.078 0.078}
+set pdn(cut_pitch_m8_m9) {0.114 0.114}
+set pdn(m8_resistance) 8.4e-3
+set pdn(m9_resistance) 8.9e-3
+
+# placement
+set place(density) 0.60
+set place(pad_global) 0
+set place(pad_detail) 0
+set place(slew_margin) 20
+set place(cap_margin) 20
+set place(dont_use) $synth(dont_use)

@@ -1,0 +1,19 @@
+# Continuous integration and sign-off entry points
+
+SIGNOFF_CONFIG := signoff/datr.toml
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-signoff ci-early
+
+# The sign-off checks and the flow run side by side
+ci: cases-check ci-signoff ci-flow ci-early
+	@echo "ci: all steps passed"
+
+ci-signoff:
+	@echo "ci: signoff run --only $(CI_CHECKS)"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS)
+
+ci-early: ci-flow
+	@echo "ci: signoff run --early on the globally placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_global_place.odb

@@ -1,0 +1,92 @@
+# Physical flow
+
+FLOW_SDC := constraints/datr_flow.sdc
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TOOLS := $(shell yosys -V; openroad -version)
+
+export DATR_OUT := $(BUILD)
+export DATR_SDC := $(FLOW_SDC)
+export DATR_FILES := $(RTL_FILES)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan place-image FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+global-place: $(BUILD)/4_1_global_place.odb
+place: $(BUILD)/4_place.odb
+
+# Rewrite a stage key only when the stage's settings or the content of one of
+# its inputs changed, so that make reruns stages by content and not by date.
+define stage_key
+	@mkdir -p $(STAMPS)
+	@{ echo "$(TOOLS)"; tclsh flow/stamp.tcl $(1); sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1) started, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(LOGS)/$(1).log 2>&1; then \
+	    echo "flow: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log; \
+	else \
+	    tail -n 20 $(LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; \
+	fi
+endef
+
+# synthesis
+SYNTH_INPUTS := flow/synth.tcl flow/stamp.tcl $(DESIGN_JSON) $(RTL_FILES)
+$(STAMPS)/synth.key: FORCE
+	$(call stage_key,synth,$(SYNTH_INPUTS))
+$(BUILD)/1_synth.v: $(STAMPS)/synth.key
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+
+# floorplan
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/1_synth.v
+$(STAMPS)/floorplan.key: $(BUILD)/1_synth.v FORCE
+	$(call stage_key,synth scan floorplan,$(FLOORPLAN_INPUTS))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.key
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# power grid
+PDN_INPUTS := flow/pdn.tcl flow/load.tcl $(BUILD)/2_floorplan.odb
+$(STAMPS)/pdn.key: $(BUILD)/2_floorplan.odb FORCE
+	$(call stage_key,pdn,$(PDN_INPUTS))
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.key
+	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# global placement
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/3_pdn.odb
+$(STAMPS)/global_place.key: $(BUILD)/3_pdn.odb FORCE
+	$(call stage_key,floorplan place,$(GLOBAL_PLACE_INPUTS))
+$(BUILD)/4_1_global_place.odb: $(STAMPS)/global_place.key
+	$(call run_stage,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
+
+# repair and detailed placement; scan stitching will read and write between
+# 4_1_global_place.odb and this stage
+PLACE_INPUTS := flow/place.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_1_global_place.odb
+$(STAMPS)/place.key: $(BUILD)/4_1_global_place.odb FORCE
+	$(call stage_key,floorplan place,$(PLACE_INPUTS))
+$(BUILD)/4_place.odb: $(STAMPS)/place.key
+	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# checks
+CHECK_ODB ?= $(BUILD)/4_place.odb
+CHAINS ?= 0
+check-floorplan: $(CHECK_ODB)
+	@mkdir -p $(LOGS)
+	DATR_ODB=$(CHECK_ODB) DATR_CHAINS=$(CHAINS) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+ci-flow: $(BUILD)/4_1_global_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_1_global_place.odb
+
+place-image: $(BUILD)/4_place.odb
+	@mkdir -p $(LOGS)
+	DATR_ODB=$< DATR_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
+	DATR_BOXES=$(BUILD)/4_place.boxes DATR_IMAGE=$(BUILD)/4_place.png klayout -b -r flow/image.py >> $(LOGS)/image.log 2>&1
+	@echo "flow: picture in $(BUILD)/4_place.png"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup figures at SS with
+ideal clocks for ``clk_core``, the worst of the functional clocks; the other
+clocks are in the records. Area is standard-cell area with taps, and cells
+are standard cells without taps, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - development netlist
+     - fixed ports, macros and dummy logic
+     - placement
+     - -452.1
+     - -30,579
+     - not run
+     - 0
+     - not run
+     - 3,992
+     - 29,354 (ties aside)
+     - 001
+   * - full RTL, P = 4
+     - ``rtl/`` at P = 4
+     - placement
+     - +89.8
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,703
+     - 31,674
+     - 003
+   * - full RTL, P = 5
+     - ``rtl/`` at P = 5
+     - placement
+     - +96.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 5,414
+     - 36,849
+     - 003
+   * - full RTL, P = 5, later soft store
+     - ``rtl/`` at P = 5 with a changed ``datr_soft_store``
+     - placement
+     - +117.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 5,362
+     - 35,977
+     - none (same flow, no decision)
+
+Records
+-------
+
+* 001 Power grid on the development netlist (grid, tie cells, channel rows)
+* 002 Constraints against the early sign-off run
+* 003 First placement of the full RTL
+* 004 Floorplan check on a broken database
