@@ -53,8 +53,19 @@ are standard cells without taps, fill and decap.
      - 5,414
      - 36,849
      - 003
-   * - full RTL, P = 5, later soft store
-     - ``rtl/`` at P = 5 with a changed ``datr_soft_store``
+   * - trial at P = 5, first soft store
+     - ``rtl/`` at commit 3e20129 with P = 5
+     - placement
+     - -171.3
+     - -2,094.8
+     - not run
+     - not run
+     - not run
+     - 5,434
+     - 37,265
+     - 005
+   * - full RTL, P = 5, rebuilt soft store
+     - ``rtl/`` at commit d3acc03
      - placement
      - +117.4
      - 0
@@ -63,7 +74,7 @@ are standard cells without taps, fill and decap.
      - not run
      - 5,362
      - 35,977
-     - none (same flow, no decision)
+     - 005
 
 Records
 -------
@@ -72,3 +83,4 @@ Records
 * 002 Constraints against the early sign-off run
 * 003 First placement of the full RTL
 * 004 Floorplan check on a broken database
+* 005 Soft-store read path at P = 5

@@ -1,0 +1,108 @@
+# Zarautz-DATR
+
+Zarautz-DATR is the decoder-aided timing recovery engine of a hard-disk read
+channel. When the on-the-fly LDPC decode of a 4 KiB sector fails, the block
+keeps that sector's sampled waveform, and between the decoder's global
+iterations it interpolates the waveform again, steered by the decoder's
+latest soft decisions, so that the decoder can retry without waiting for
+another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
+six units, eight SRAM macros and P = 5 interpolator lanes.
+
+![Placed layout at P = 5](runs/005-placement-p5.png)
+
+The picture is the placed design of record 005 (macros blue, standard cells
+orange, pins red).
+
+**Status: not signed off.** The design has been taken through placement.
+Clock trees, routing, GDS and the full sign-off run have not been run yet,
+so most targets below are still open.
+
+## Targets
+
+Figures come from commit `d3acc03` (RTL) and its flow run, record 005 in `runs/`,
+and from the bench run of the sign-off command on the same RTL. Placement
+figures use ideal clocks at SS, so they are estimates of what the routed
+design will give.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| lanes P | 3 to 5, nearest 48,000 instances | 5 | synthesis and placement at P = 4 and 5 (record 003) | met |
+| instances (standard cells after placement repair) | about 48,000 | 35,977 placed, 36,356 synthesized | run 005 | below the estimate, reported as is |
+| pass cycles for a full sector | 36,864/P + 184 = 7,556.8 | 7,395 | bench `test=workload` | met (RTL) |
+| setup at SS, placement, within 5% of the period | -46 / -93 / -50 ps | +117.4 / +287.5 / +270.1 ps (clk_core / clk_cfg / clk_dec) | run 005 | met at placement |
+| setup at SS with OCV after routing | 0 ps | not run | | open |
+| hold at SS, TT and FF in both modes | 0 ps | not run | | open |
+| skew per domain | 80 ps | not run (no clock tree yet) | | open |
+| insertion delay | 350 ps | not run | | open |
+| hold buffers and delay cells | 10% of standard-cell area | not run | | open |
+| SLVT share | 25% of cells | 5.7% at placement | run 005 | met at placement |
+| utilisation at floorplan | 53% | 53.0% | run 005 | met |
+| static IR drop per rail | 2.5% | not run | | open |
+| scan chains | 16, balanced within 5% | not stitched yet | | open |
+
+## What is closed and what is open
+
+Closed at this commit:
+
+* The specification, the interface description and the review table
+  (`doc/`), with every serious review finding covered by a bench run.
+* The bit-exact reference model and the bench cases it writes (`model/`,
+  `tests/cases/`).
+* The whole RTL (`rtl/`), which passes all twelve bench runs and the
+  sign-off's mutant bars.
+* The flow through placement, with the floorplan, the power grid and the
+  constraints of both modes, and the early sign-off run on the placed
+  database.
+
+Open:
+
+* Scan stitching, clock trees, hold repair, routing, GDS and the hand-off
+  views, and with them the full sign-off run and every target that needs a
+  routed layout.
+* The project's own scripts for skew and insertion, hold by group and corner,
+  hold-cell area, SLVT share on the final layout and the scan shift
+  simulation.
+* Coverage in CI.
+* The weaknesses listed in `tb/README.rst` and the pending rows of
+  `signoff/pending` and `tb/pending`, where present.
+
+## Tools
+
+The project needs the `signoff` command of this machine, which is its
+sign-off: only `SIGNOFF PASS` from it is signed off. It also uses Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
+NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all
+as installed.
+
+## Running
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It regenerates the model's cases and the coefficient package and compares
+them with the committed ones, runs `signoff run signoff/datr.toml --only
+lock,design,bench,mutants`, builds the flow through global placement with
+the floorplan check, and runs `signoff run signoff/datr.toml --early` on the
+placed database.
+
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
+`make place-image`, `make check-floorplan` and `make cases`. Build outputs
+go to `build/datr/`. Make `build/` a link to a folder of your own outside the
+checkout if you want results to survive a new checkout.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `datr.sv` is the top |
+| `sim/` | simulation models of the two SRAM macros |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the reference model and the generators of the coefficient table and the cases |
+| `tests/cases/` | generated bench cases |
+| `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
+| `flow/` | one script per stage, and the settings by stage |
+| `scripts/` | the floorplan check |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, floorplan, review table, integration notes |
+| `runs/` | the table of runs and the record of each run that decided something |
