@@ -32,7 +32,7 @@ First review
        past its window. A start marker restarts at word 0. Taps outside the
        captured samples read as zero in the RTL and the model.
      - ``test=markers``, every pass compared with the model,
-       four-state simulation (not written yet)
+       four-state simulation (``make xcheck``)
    * - DR2
      - Back-pressure on the output lets bubbles into the loop, so the loop
        delay and the outputs depend on the phase of ``clk_dec``.
@@ -53,7 +53,7 @@ First review
        such as ``dec_out_valid`` stay high or unknown.
      - serious
      - Every clock gate's functional enable includes its domain's reset.
-     - ``test=resets``, four-state simulation (not written yet)
+     - ``test=resets``, four-state simulation (``make xcheck``)
    * - DR5
      - Resetting the output FIFO on a ``clk_core`` reset drops a presented
        beat and cuts the frame short, so the decoder misframes every later

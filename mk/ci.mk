@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: ci ci-signoff ci-early
 
 # The sign-off checks and the flow run side by side
-ci: cases-check ci-signoff ci-flow ci-early
+ci: cases-check xcheck ci-signoff ci-flow ci-early
 	@echo "ci: all steps passed"
 
 ci-signoff:

@@ -194,6 +194,9 @@ module datr_tb;
   logic [64:0] case_soft [0:SOFT_DEPTH-1];
   logic [64:0] case_out  [0:OUT_DEPTH-1];
   int          coefficient [0:31][0:7];
+  logic [7:0]  model_outputs [0:FULL_LENGTH-1];
+  int          model_corrections [0:FULL_LENGTH-1];
+  int          model_slips;
 
   // Front-end stream
   logic [25:0] fe_queue [$];
@@ -232,6 +235,10 @@ module datr_tb;
   event   write_taken;
   realtime write_edge_ns;
   bit     sweep_reset_done;
+
+  // Scan mode
+  bit     functional_clocks_held;
+  bit     scan_watch;
 
   // ---------------------------------------------------------------------
   // Reporting
@@ -278,6 +285,7 @@ module datr_tb;
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
+      if (functional_clocks_held && !clk_cfg) wait (!functional_clocks_held);
       clk_core = 1'b1;
       core_cycle++;
       clk_cfg = !clk_cfg;
@@ -301,6 +309,7 @@ module datr_tb;
   task automatic drive_dec_clock();
     #((100 + (seed * 397) % 800) * 0.001);
     forever begin
+      if (functional_clocks_held) wait (!functional_clocks_held);
       clk_dec = 1'b1;
       dec_cycle++;
       if (rst_dec_n) begin
@@ -330,6 +339,24 @@ module datr_tb;
     end
   endtask
 
+  function automatic logic [123:0] output_snapshot();
+    return {dec_soft_ready, dec_out_data, dec_out_valid, cfg_awready, cfg_wready, cfg_bresp, cfg_bvalid,
+            cfg_arready, cfg_rdata, cfg_rresp, cfg_rvalid, cfg_irq, scan_out};
+  endfunction
+
+  // In scan mode every register runs on scan_clk, so no output may change between its rising edges.
+  task automatic watch_scan_outputs();
+    logic [123:0] after_edge;
+    forever begin
+      @(posedge scan_clk);
+      #(DRIVE_NS + SAMPLE_NS);
+      after_edge = output_snapshot();
+      #9.6;
+      if (scan_watch && output_snapshot() !== after_edge)
+        fail($sformatf("an output changed between scan_clk edges in scan mode (%031h, then %031h)", after_edge, output_snapshot()));
+    end
+  endtask
+
   task automatic core_wait(input int cycles);
     repeat (cycles) @(posedge clk_core);
     #DRIVE_NS;
@@ -345,17 +372,18 @@ module datr_tb;
     #DRIVE_NS;
   endtask
 
-  // Ports must not take a transfer from the fifth edge of a reset to the fourth edge after it.
+  // Ports must not take a transfer from the fifth edge of a reset to the fourth edge after it. The edges are those of the
+  // functional clocks, so scan mode has its own check.
   function automatic bit soft_port_blocked();
-    return dec_edges_in_dec_reset >= 5
+    return !scan_mode && (dec_edges_in_dec_reset >= 5
         || (dec_edges_after_dec_reset >= 1 && dec_edges_after_dec_reset <= 4)
         || dec_edges_in_core_reset >= 5
-        || (dec_edges_after_core_reset >= 1 && dec_edges_after_core_reset <= 4);
+        || (dec_edges_after_core_reset >= 1 && dec_edges_after_core_reset <= 4));
   endfunction
 
   function automatic bit cfg_port_blocked();
-    return cfg_edges_in_cfg_reset >= 5
-        || (cfg_edges_after_cfg_reset >= 1 && cfg_edges_after_cfg_reset <= 4);
+    return !scan_mode && (cfg_edges_in_cfg_reset >= 5
+        || (cfg_edges_after_cfg_reset >= 1 && cfg_edges_after_cfg_reset <= 4));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -365,6 +393,9 @@ module datr_tb;
     forever begin
       @(posedge clk_core);
       #DRIVE_NS;
+
+      // Leave the port to the scan-mode steps
+      if (scan_mode) continue;
       if (fe_queue.size() > 0 && !(fe_gaps && next_random(rng_front_end) % 4 == 0)) begin
         {fe_sector_end, fe_sector_start, fe_sample} = fe_queue.pop_front();
         fe_valid = 1'b1;
@@ -384,6 +415,7 @@ module datr_tb;
     forever begin
       @(posedge clk_dec);
       #DRIVE_NS;
+      if (scan_mode) continue;
 
       // Count the beat taken at this edge
       if (soft_go) begin
@@ -443,6 +475,7 @@ module datr_tb;
     forever begin
       @(posedge clk_dec);
       #DRIVE_NS;
+      if (scan_mode) continue;
 
       // Record the beat taken at this edge
       if (out_go) begin
@@ -451,7 +484,7 @@ module datr_tb;
       end
 
       // Check the frame drop in rst_dec_n
-      if (dec_edges_in_dec_reset >= 4 && dec_out_valid)
+      if (!scan_mode && dec_edges_in_dec_reset >= 4 && dec_out_valid)
         fail("dec_out_valid is high while rst_dec_n is asserted");
 
       // Check that a presented beat holds
@@ -809,6 +842,57 @@ module datr_tb;
                     register_name(address), response_name(rresp), rdata, response_name(expected), text));
   endtask
 
+  // One register access with every clock tree on scan_clk
+  task automatic scan_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output logic [1:0] response, output logic [31:0] read_data);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit aw_go;
+    bit w_go;
+    bit ar_go;
+    bit done;
+    int cycles;
+    aw_done = !write;
+    w_done = !write;
+    ar_done = write;
+    done = 1'b0;
+    response = 2'bxx;
+    read_data = '0;
+    cycles = 0;
+    @(posedge scan_clk);
+    #DRIVE_NS;
+    while (!done && cycles < 200) begin
+      cfg_awvalid = !aw_done;
+      cfg_awaddr = address;
+      cfg_wvalid = !w_done;
+      cfg_wdata = data;
+      cfg_wstrb = 4'hF;
+      cfg_arvalid = !ar_done;
+      cfg_araddr = address;
+      cfg_bready = write && aw_done && w_done;
+      cfg_rready = !write && ar_done;
+      #SAMPLE_NS;
+      aw_go = cfg_awvalid && cfg_awready;
+      w_go = cfg_wvalid && cfg_wready;
+      ar_go = cfg_arvalid && cfg_arready;
+      if (write ? (cfg_bvalid && cfg_bready) : (cfg_rvalid && cfg_rready)) begin
+        done = 1'b1;
+        response = write ? cfg_bresp : cfg_rresp;
+        read_data = cfg_rdata;
+      end
+      @(posedge scan_clk);
+      #DRIVE_NS;
+      aw_done |= aw_go;
+      w_done |= w_go;
+      ar_done |= ar_go;
+      cycles++;
+    end
+    idle_axi();
+    if (!done) fail($sformatf("%s of %s in scan mode got no answer in 200 scan_clk cycles", choose(write, "write", "read"),
+                              register_name(address)));
+  endtask
+
   // ---------------------------------------------------------------------
   // Commands, status and events
 
@@ -952,6 +1036,7 @@ module datr_tb;
         fail($sformatf("case %s: soft beat %0d has the last mark %0b", name, i, case_soft[i][63]));
     note($sformatf("case %s: L %0d, %0d front-end beats, %0d soft beats, %0d output beats, LOOP_GAINS 0x%08h, SLIP 0x%08h, %0d slips",
                    name, case_length, case_beats, case_soft_beats, case_out_beats, case_gains, case_slip, case_cfg[7][31:0]));
+    check_model_against_case();
   endfunction
 
   // Coefficients by the windowed-sinc rule, with the rounding remainder on the largest tap.
@@ -991,35 +1076,112 @@ module datr_tb;
     return int'($signed(bits));
   endfunction
 
-  // Output j of the first 13 groups, which no loop correction reaches yet.
-  function automatic logic [7:0] model_output(input int j);
+  function automatic int clamp_to(input longint value, input int low, input int high);
+    if (value < longint'(low)) return low;
+    if (value > longint'(high)) return high;
+    return int'(value);
+  endfunction
+
+  // Soft value j of the case, as the decision h ? -r : r
+  function automatic int decision_at(input int j);
+    logic [2:0] value;
+    value = case_soft[j / 21][3 * (j % 21) +: 3];
+    return value[2] ? -int'(value[1:0]) : int'(value[1:0]);
+  endfunction
+
+  // One whole pass of the case: interpolation, error detector, loop filter, slip detector and accumulator.
+  function automatic void model_pass();
+    longint acc;
     longint position;
     longint index;
     int     phase;
     int     sum;
-    int     value;
-    position = longint'(j) * NOMINAL_STEP;
-    index = position >>> 16;
-    phase = int'((position % 65536) >> 11);
-    sum = 0;
-    for (int t = 0; t < 8; t++) sum += coefficient[phase][t] * sample_at(index - 3 + t);
-    value = (sum + 16) >>> 5;
-    if (value > 127) value = 127;
-    if (value < -128) value = -128;
-    return 8'(value);
+    int     y;
+    int     d;
+    int     j;
+    int     groups;
+    int     error_sum;
+    int     previous_y;
+    int     previous_d;
+    int     integ;
+    int     prop;
+    int     corr;
+    int     slip_sum;
+    int     slip_next;
+    int     slip_step;
+    int     kp;
+    int     kp_shift;
+    int     ki;
+    int     ki_shift;
+    int     threshold;
+    int     leak;
+    bit     enable;
+
+    kp = int'(case_gains[7:0]);
+    kp_shift = int'(case_gains[11:8]);
+    ki = int'(case_gains[23:16]);
+    ki_shift = int'(case_gains[27:24]);
+    threshold = int'(case_slip[15:0]);
+    leak = int'(case_slip[19:16]);
+    enable = case_slip[31];
+    groups = (case_length + lanes - 1) / lanes;
+    acc = 0;
+    integ = 0;
+    slip_sum = 0;
+    previous_y = 0;
+    previous_d = 0;
+    model_slips = 0;
+
+    for (int g = 0; g < groups; g++) begin
+      // Interpolate and detect each lane
+      error_sum = 0;
+      for (int k = 0; k < lanes; k++) begin
+        j = g * lanes + k;
+        position = acc + longint'(k) * NOMINAL_STEP;
+        index = position >>> 16;
+        phase = int'((position & 64'hFFFF) >> 11);
+        sum = 0;
+        for (int t = 0; t < 8; t++) sum += coefficient[phase][t] * sample_at(index - 3 + t);
+        y = clamp_to(longint'((sum + 16) >>> 5), -128, 127);
+        d = 0;
+        if (j < case_length) begin
+          d = decision_at(j);
+          error_sum += y * previous_d - previous_y * d;
+          model_outputs[j] = 8'(y);
+        end
+        previous_y = y;
+        previous_d = d;
+      end
+
+      // Filter the group error and look for a slip
+      integ = clamp_to(longint'(integ) + longint'((error_sum * ki) >>> ki_shift), -32768, 32767);
+      prop = (error_sum * kp) >>> kp_shift;
+      corr = clamp_to(longint'(integ) + longint'(prop), -65536, 65535);
+      slip_next = clamp_to(longint'(slip_sum) + longint'(error_sum) - longint'(slip_sum >>> leak), -524288, 524287);
+      slip_step = 0;
+      if (enable && slip_next > threshold) slip_step = NOMINAL_STEP;
+      else if (enable && slip_next < -threshold) slip_step = -NOMINAL_STEP;
+      slip_sum = (slip_step != 0) ? 0 : slip_next;
+      if (slip_step != 0) model_slips++;
+      model_corrections[g] = corr + slip_step;
+
+      // Step the accumulator with the correction from twelve groups back
+      acc += longint'(lanes) * NOMINAL_STEP + ((g >= 12) ? longint'(model_corrections[g - 12]) : 0);
+    end
   endfunction
 
   function automatic logic [63:0] model_beat(input int beat);
     logic [63:0] data;
     data = '0;
     for (int k = 0; k < 8; k++)
-      if (8 * beat + k < case_length) data[8 * k +: 8] = model_output(8 * beat + k);
+      if (8 * beat + k < case_length) data[8 * k +: 8] = model_outputs[8 * beat + k];
     return data;
   endfunction
 
-  // Check the bench's interpolation against a case that the loop cannot yet reach.
+  // Check the bench model against a case file, before any frame is compared with either.
   function automatic void check_model_against_case();
     int mismatches;
+    model_pass();
     mismatches = 0;
     for (int i = 0; i < case_out_beats; i++)
       if (model_beat(i) != case_out[i][63:0]) begin
@@ -1027,15 +1189,22 @@ module datr_tb;
           note($sformatf("beat %0d: bench model %016h, case %016h", i, model_beat(i), case_out[i][63:0]));
         mismatches++;
       end
-    check(mismatches == 0, $sformatf("bench interpolation model agrees with case %s on all %0d beats", case_name, case_out_beats));
+    check(mismatches == 0 && model_slips == int'(case_cfg[7][31:0]),
+          $sformatf("bench model agrees with case %s on all %0d beats and its %0d slips (%0d beats differ, %0d slips)",
+                    case_name, case_out_beats, int'(case_cfg[7][31:0]), mismatches, model_slips));
   endfunction
 
-  // Short sector from random samples, within the 13 groups that the loop leaves alone.
-  function automatic void make_short_case(input int length, input int beat_offset);
+  // Expected frame of the current case from the bench model
+  function automatic void model_case_frame();
+    model_pass();
+    for (int i = 0; i < case_out_beats; i++) case_out[i] = {1'b0, model_beat(i)};
+  endfunction
+
+  // Sector of random samples and soft values. With zero_decisions every reliability is zero, so the loop never corrects.
+  function automatic void make_random_case(input int length, input int beat_offset, input bit zero_decisions = 1'b0);
     int expected_beats;
-    if (length > 13 * lanes) fail($sformatf("short case of length %0d is longer than 13 groups", length));
     expected_beats = (9 * length + 31) / 32;
-    case_name = $sformatf("short L%0d beats %s%0d", length, choose(beat_offset < 0, "-", "+"), beat_offset < 0 ? -beat_offset : beat_offset);
+    case_name = $sformatf("random L%0d beats %s%0d", length, choose(beat_offset < 0, "-", "+"), beat_offset < 0 ? -beat_offset : beat_offset);
     case_length = length;
     case_beats = expected_beats + beat_offset;
     case_samples = 4 * case_beats;
@@ -1045,10 +1214,14 @@ module datr_tb;
     case_slip = next_random(rng_main) & 32'h800F_FFFF;
     for (int i = 0; i < case_beats; i++) case_fe[i] = {1'b0, 24'(next_random(rng_main))};
     case_fe[case_beats] = 25'h100_0000;
-    for (int i = 0; i < case_soft_beats; i++)
+    for (int i = 0; i < case_soft_beats; i++) begin
       case_soft[i] = {1'b0, i == case_soft_beats - 1, 31'(next_random(rng_main)), next_random(rng_main)};
-    for (int i = 0; i < case_out_beats; i++) case_out[i] = {1'b0, model_beat(i)};
-    note($sformatf("short sector %s: L %0d, %0d beats against %0d expected", case_name, length, case_beats, expected_beats));
+      if (zero_decisions) case_soft[i][62:0] = case_soft[i][62:0] & {21{3'b100}};
+    end
+    model_case_frame();
+    note($sformatf("random sector %s: L %0d, %0d beats against %0d expected, LOOP_GAINS 0x%08h, SLIP 0x%08h, %0d slips%s",
+                   case_name, length, case_beats, expected_beats, case_gains, case_slip, model_slips,
+                   choose(zero_decisions, ", every decision zero", "")));
   endfunction
 
   function automatic int expected_beat_count(input int length);
@@ -1600,6 +1773,110 @@ module datr_tb;
           $sformatf("outputs idle %s (irq %0b, out valid %0b, soft ready %0b)", text, cfg_irq, dec_out_valid, dec_soft_ready));
   endtask
 
+  // Reset and use the register file in scan mode, with the functional clocks running or held low.
+  task automatic do_scan_mode_access(input bit held);
+    logic [1:0]  response;
+    logic [31:0] value;
+    logic [63:0] beat;
+    bit          done;
+    string       text;
+    text = held ? "scan mode, functional clocks held low" : "scan mode, functional clocks running";
+    note(text);
+
+    // Enter scan mode and reset every domain on scan_clk
+    @(posedge scan_clk);
+    #DRIVE_NS;
+    functional_clocks_held = held;
+    scan_mode = 1'b1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_dec_n = 1'b0;
+    repeat (20) @(posedge scan_clk);
+    #DRIVE_NS;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_dec_n = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    scan_watch = 1'b1;
+
+    // Access the registers on scan_clk
+    scan_access(1'b0, ADDR_ID, 32'h0, response, value);
+    check(response == OKAY && value == 32'h4441_5452, $sformatf("%s: ID reads 0x%08h, answered %s", text, value, response_name(response)));
+    scan_access(1'b0, ADDR_STATUS, 32'h0, response, value);
+    check(response == OKAY && value == 32'h0, $sformatf("%s: STATUS reads 0x%08h, expected ARMED out of reset", text, value));
+    scan_access(1'b1, ADDR_IRQ_ENABLE, 32'h55, response, value);
+    check(response == OKAY, $sformatf("%s: write to IRQ_ENABLE answered %s", text, response_name(response)));
+    scan_access(1'b0, ADDR_IRQ_ENABLE, 32'h0, response, value);
+    check(response == OKAY && value == 32'h55, $sformatf("%s: IRQ_ENABLE reads 0x%08h, expected 0x00000055", text, value));
+    scan_access(1'b1, ADDR_SECTOR_LENGTH, 32'h0, response, value);
+    check(response == SLVERR, $sformatf("%s: length 0 answered %s, expected SLVERR", text, response_name(response)));
+    scan_access(1'b0, ADDR_LANES, 32'h0, response, value);
+    check(response == OKAY && value == 32'(lanes), $sformatf("%s: LANES reads %0d", text, value));
+
+    // Capture a sector of one beat, which every domain must see once per scan_clk edge
+    make_random_case(1, 0);
+    scan_access(1'b1, ADDR_SECTOR_LENGTH, 32'(case_length), response, value);
+    scan_access(1'b1, ADDR_LOOP_GAINS, case_gains, response, value);
+    scan_access(1'b1, ADDR_SLIP, case_slip, response, value);
+    @(posedge scan_clk);
+    #DRIVE_NS;
+    {fe_sector_end, fe_sector_start, fe_sample} = {2'b11, case_fe[0][23:0]};
+    fe_valid = 1'b1;
+    @(posedge scan_clk);
+    #DRIVE_NS;
+    fe_valid = 1'b0;
+    for (int tries = 0; tries < 20; tries++) begin
+      scan_access(1'b0, ADDR_STATUS, 32'h0, response, value);
+      if (value[2:0] == HELD) break;
+    end
+    check(value == 32'h0001_0102, $sformatf("%s: STATUS 0x%08h after one beat with both markers, expected HELD, sector 1", text, value));
+
+    // Freeze it, load one soft beat and run the pass
+    scan_access(1'b1, ADDR_CONTROL, {16'h0, 8'd1, 4'h0, CMD_FREEZE}, response, value);
+    dec_soft_valid = 1'b1;
+    dec_soft_data = case_soft[0][63:0];
+    done = 1'b0;
+    for (int cycles = 0; cycles < 50 && !done; cycles++) begin
+      #SAMPLE_NS;
+      done = dec_soft_ready;
+      @(posedge scan_clk);
+      #DRIVE_NS;
+    end
+    dec_soft_valid = 1'b0;
+    check(done, $sformatf("%s: the soft beat is taken", text));
+    for (int tries = 0; tries < 20; tries++) begin
+      scan_access(1'b0, ADDR_STATUS, 32'h0, response, value);
+      if (value[3]) break;
+    end
+    scan_access(1'b1, ADDR_CONTROL, {28'h0, CMD_START}, response, value);
+    dec_out_ready = 1'b1;
+    done = 1'b0;
+    for (int cycles = 0; cycles < 400 && !done; cycles++) begin
+      #SAMPLE_NS;
+      done = dec_out_valid;
+      beat = dec_out_data;
+      @(posedge scan_clk);
+      #DRIVE_NS;
+    end
+    dec_out_ready = 1'b0;
+    check(done && beat == case_out[0][63:0], $sformatf("%s: output beat %016h, expected %016h", text, beat, case_out[0][63:0]));
+    scan_access(1'b0, ADDR_EVENTS, 32'h0, response, value);
+    check(value == 32'(EV_CAPTURE_DONE | EV_LOAD_DONE | EV_PASS_DONE),
+          $sformatf("%s: EVENTS 0x%02h, expected capture, load and pass done", text, value));
+    repeat (2) @(posedge scan_clk);
+    #DRIVE_NS;
+    scan_watch = 1'b0;
+    check(!dec_out_valid && cfg_irq, $sformatf("%s: output stream idle, cfg_irq high for the enabled events", text));
+
+    // Leave scan mode and reset again on the functional clocks
+    scan_mode = 1'b0;
+    functional_clocks_held = 1'b0;
+    pulse_resets(1'b1, 1'b1, 1'b1, 2.0 * RESET_MIN_NS);
+    after_core_reset();
+    after_cfg_reset();
+    cfg_wait(6);
+  endtask
+
   // ---------------------------------------------------------------------
   // Runs
 
@@ -1651,6 +1928,7 @@ module datr_tb;
     int    second;
     int    differ;
     string text;
+    int    threshold;
     logic [31:0] status;
 
     names[0] = "offset";
@@ -1714,6 +1992,33 @@ module datr_tb;
       end
       release_sector();
     end
+
+    // Zero decisions hold every error and the slip sum at zero, so that no threshold may give a slip. Each seed
+    // takes one half of the binary edges.
+    note("slip thresholds at binary edges, with every decision zero");
+    make_random_case(16 * lanes + 1, 0, 1'b1);
+    configure_case();
+    capture_sector({case_name, " capture"});
+    freeze_sector();
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      threshold = (seed % 2 == 1) ? (1 << bit_index) >> 1 : (2 << bit_index) - 1;
+      case_slip = {1'b1, 11'h0, 4'(random_below(16)), 16'(threshold)};
+      write_register(ADDR_SLIP, case_slip);
+      model_case_frame();
+      text = $sformatf("pass with every decision zero, THRESHOLD %0d and LEAK %0d", threshold, case_slip[19:16]);
+      push_load();
+      first = out_beats.size();
+      ready_mode = READY_RANDOM;
+      command(CMD_START, 0, OKAY, 1'b0);
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_RANDOM), text);
+      check_frame_exact(text, first);
+      check(model_slips == 0, $sformatf("%s: the bench model slips %0d times", text, model_slips));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_events(EV_PASS_DONE, 2000, "threshold passes");
+    expect_events(EV_PASS_DONE | EV_LOAD_DONE, "after the threshold passes");
+    expect_status("after the threshold passes", FROZEN);
+    release_sector();
   endtask
 
   // Sector markers
@@ -1727,7 +2032,6 @@ module datr_tb;
     int count;
 
     load_case("tiny");
-    check_model_against_case();
     set_irq_enable(EV_CAPTURE_ERROR | EV_CAPTURE_DONE);
     configure_case();
     expected = expected_beat_count(case_length);
@@ -1761,12 +2065,12 @@ module datr_tb;
     // Ends within the tolerance, compared with the bench model at both sector ends
     lengths[0] = 1;                offsets[0] = 0;
     lengths[1] = 3;                offsets[1] = 1;
-    lengths[2] = 13 * lanes;       offsets[2] = -1;
+    lengths[2] = 13 * lanes + 1;   offsets[2] = -1;
     lengths[3] = 13 * lanes - 1;   offsets[3] = 1;
-    lengths[4] = 9 + random_below(13 * lanes - 9); offsets[4] = -1;
-    lengths[5] = 2 + random_below(13 * lanes - 2); offsets[5] = 0;
+    lengths[4] = 9 + random_below(60 * lanes); offsets[4] = -1;
+    lengths[5] = 2 + random_below(60 * lanes); offsets[5] = 0;
     for (int i = 0; i < 6; i++) begin
-      make_short_case(lengths[i], offsets[i]);
+      make_random_case(lengths[i], offsets[i]);
       configure_case();
       fe_gaps = (i % 2 == 1);
       capture_sector({case_name, " capture"});
@@ -2002,7 +2306,7 @@ module datr_tb;
     freeze_sector();
     load_soft("sector A soft load");
     release_sector();
-    make_short_case(13 * lanes - 3, 0);
+    make_random_case(13 * lanes - 3, 0);
     configure_case();
     capture_sector("sector B capture");
     command(CMD_FREEZE | CMD_START, stored_tag);
@@ -2018,7 +2322,7 @@ module datr_tb;
     release_sector();
 
     note("a soft load offered before FREEZE waits for it");
-    make_short_case(13 * lanes - 5, 1);
+    make_random_case(13 * lanes - 5, 1);
     configure_case();
     capture_sector("capture for the early load");
     taken = soft_taken;
@@ -2102,9 +2406,14 @@ module datr_tb;
   task automatic run_abort();
     int          first;
     int          taken;
+    int          span;
+    int          delay;
     longint      abort_cycle;
+    longint      b_cycle;
     logic [31:0] cycles;
+    logic [31:0] events;
     logic [63:0] presented;
+    string       text;
 
     load_case("slip");
     configure_case();
@@ -2239,6 +2548,46 @@ module datr_tb;
     wait_events(EV_PASS_DONE, 2000, "pass after rst_core_n");
     expect_events(EV_PASS_DONE, "after the pass that follows rst_core_n");
     expect_no_more_beats(first + 2 * case_out_beats, "rst_core_n");
+
+    // ABORT in steps of one clk_cfg cycle across the end of a pass, from before its first beat to after its last. Either
+    // outcome is allowed, and the next pass must not see the race.
+    note("ABORT swept across the end of a pass");
+    release_sector();
+    load_case("tiny");
+    configure_case();
+    capture_sector("tiny capture for the ABORT sweep");
+    freeze_sector();
+    load_soft("soft load for the sweep reference");
+    first = out_beats.size();
+    ready_mode = READY_ALWAYS;
+    command(CMD_START, 0, OKAY, 1'b0);
+    b_cycle = axi_b_core_cycle;
+    wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "sweep reference");
+    check_frame_exact("sweep reference", first);
+    span = int'(out_present[first + case_out_beats - 1] - b_cycle);
+    note($sformatf("last beat at the port %0d clk_core cycles after the START response", span));
+    wait_events(EV_PASS_DONE, 2000, "sweep reference");
+    expect_events(EV_PASS_DONE, "after the sweep reference");
+    for (int step = 0; step < 8; step++) begin
+      delay = span - 20 + 2 * step;
+      if (delay < 0) delay = 0;
+      text = $sformatf("ABORT written %0d clk_core cycles after the START response", delay);
+      load_soft({text, ": load"});
+      first = out_beats.size();
+      command(CMD_START, 0, OKAY, 1'b0);
+      core_wait(delay);
+      command(CMD_ABORT, 0, OKAY, 1'b0);
+      abort_cycle = axi_b_core_cycle;
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), text);
+      check_frame_aborted(text, first, abort_cycle);
+      wait_output_quiet(text);
+      read_register(ADDR_EVENTS, events);
+      check(events == 32'(EV_PASS_DONE) || events == 32'(EV_PASS_ABORTED),
+            $sformatf("%s: EVENTS 0x%02h shows the pass done or aborted", text, events));
+      write_register(ADDR_EVENTS, events);
+    end
+    load_soft("soft load after the ABORT sweep");
+    run_pass("pass after the ABORT sweep", READY_ALWAYS);
   endtask
 
   // Pending AXI responses
@@ -2558,7 +2907,7 @@ module datr_tb;
       cfg = set[1];
       dec = set[2];
       activity = random_below(5);
-      make_short_case(4 + random_below(13 * lanes - 4), random_below(3) - 1);
+      make_random_case(4 + random_below(30 * lanes), random_below(3) - 1);
       configure_case();
       set_irq_enable(7'(next_random(rng_main)));
       text = $sformatf("reset %s%s%s during %s", choose(core, "core ", ""), choose(cfg, "cfg ", ""),
@@ -2638,7 +2987,6 @@ module datr_tb;
     string   text;
 
     load_case("tiny");
-    check_model_against_case();
     configure_case();
     set_irq_enable(7'h7F);
 
@@ -3044,6 +3392,11 @@ module datr_tb;
         end
       endcase
     end
+
+    note("register file in scan mode, where scan_clk runs every domain");
+    do_scan_mode_access(1'b0);
+    do_scan_mode_access(1'b1);
+    check_reset_values("after scan mode");
   endtask
 
   // ---------------------------------------------------------------------
@@ -3215,6 +3568,8 @@ module datr_tb;
     step_pending = 1'b0;
     write_edge_ns = 0.0;
     sweep_reset_done = 1'b0;
+    functional_clocks_held = 1'b0;
+    scan_watch = 1'b0;
     case_name = "";
     case_length = 0;
     case_beats = 0;
@@ -3230,6 +3585,7 @@ module datr_tb;
       drive_core_and_cfg_clocks();
       drive_dec_clock();
       drive_scan_clock();
+      watch_scan_outputs();
       drive_front_end();
       drive_soft_stream();
       watch_output_stream();

@@ -1,0 +1,6 @@
+# Four-state simulation
+
+.PHONY: xcheck
+
+xcheck:
+	scripts/xcheck.sh
