@@ -1,7 +1,7 @@
 # Continuous integration and sign-off entry points
 
 SIGNOFF_CONFIG := signoff/datr.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-signoff ci-early

@@ -49,7 +49,9 @@ Closed at this commit:
 * The bit-exact reference model and the bench cases it writes (`model/`,
   `tests/cases/`).
 * The whole RTL (`rtl/`), which passes all twelve bench runs and the
-  sign-off's mutant bars.
+  sign-off's mutant bars (29 of 30 over all modules and 15 of 20 in control
+  logic on the default draw), and the four-state Icarus simulation
+  (`make xcheck`), in which no control output is unknown after reset. Coverage is 99.8% of lines and 99.5% of branches, and is checked in CI.
 * The flow through placement, with the floorplan, the power grid and the
   constraints of both modes, and the early sign-off run on the placed
   database.
@@ -62,9 +64,12 @@ Open:
 * The project's own scripts for skew and insertion, hold by group and corner,
   hold-cell area, SLVT share on the final layout and the scan shift
   simulation.
-* Coverage in CI.
-* The weaknesses listed in `tb/README.rst` and the pending rows of
-  `signoff/pending` and `tb/pending`, where present.
+
+* The review findings DR6, DR7 and DR12 (clock insertion and skew, macro
+  hold, `clk_cfg` drift at FF) need the clock report and the hold report
+  of the routed layout, which do not exist yet, so they are misses for now.
+* The surviving mutants listed in `tb/README.rst`, which no port-level test
+  shows.
 
 ## Tools
 
@@ -82,7 +87,7 @@ The test command, which CI runs through `.ci/run`:
 
 It regenerates the model's cases and the coefficient package and compares
 them with the committed ones, runs `signoff run signoff/datr.toml --only
-lock,design,bench,mutants`, builds the flow through global placement with
+lock,design,bench,coverage,mutants`, runs `make xcheck`, builds the flow through global placement with
 the floorplan check, and runs `signoff run signoff/datr.toml --early` on the
 placed database.
 
