@@ -64,7 +64,6 @@ Open:
 * The project's own scripts for skew and insertion, hold by group and corner,
   hold-cell area, SLVT share on the final layout and the scan shift
   simulation.
-
 * The review findings DR6, DR7 and DR12 (clock insertion and skew, macro
   hold, `clk_cfg` drift at FF) need the clock report and the hold report
   of the routed layout, which do not exist yet, so they are misses for now.
