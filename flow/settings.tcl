@@ -114,3 +114,28 @@ set place(pad_detail) 0
 set place(slew_margin) 20
 set place(cap_margin) 20
 set place(dont_use) $synth(dont_use)
+
+# scan stitching
+set stitch(domain_order) {clk_core clk_cfg clk_dec}
+set stitch(column_width) 12.0
+set stitch(sync_first) *sync*.stage0*
+set stitch(lockup) DLLx1_ASAP7_75t_$platform(primary)
+set stitch(port_buffer) $platform(buffer)
+
+# clock trees
+set cts(macro_clock_pins) {clk wclk rclk}
+set cts(wire_layer) M5
+set cts(buffers) [list BUFx12f_ASAP7_75t_$platform(primary) BUFx12_ASAP7_75t_$platform(primary)]
+set cts(root_buffer) BUFx16f_ASAP7_75t_$platform(primary)
+set cts(macro_advance) 30
+set cts(tap_weight) 1.0
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+set cts(hold_cells) {*/HB*xp67_ASAP7_75t_*}
+set cts(hold_buffer_percent) 10
+set cts(skew_limit) 80
+set cts(insertion_limit) 350
+set cts(reference_clock) clk_core
+set cts(balance_buffer) BUFx4f_ASAP7_75t_$platform(primary)
+set cts(balance_tolerance) 10
+set cts(balance_limit) 24

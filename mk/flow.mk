@@ -12,13 +12,15 @@ export DATR_SDC := $(FLOW_SDC)
 export DATR_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan place-image FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts ci-flow check-floorplan clock-report place-image FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_1_global_place.odb
+stitch: $(BUILD)/4_2_stitch.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
 
 # Rewrite a stage key only when the stage's settings or the content of one of
 # its inputs changed, so that make reruns stages by content and not by date.
@@ -67,13 +69,31 @@ $(STAMPS)/global_place.key: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/global_place.key
 	$(call run_stage,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-# repair and detailed placement; scan stitching will read and write between
-# 4_1_global_place.odb and this stage
-PLACE_INPUTS := flow/place.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_1_global_place.odb
-$(STAMPS)/place.key: $(BUILD)/4_1_global_place.odb FORCE
+# scan stitching
+STITCH_INPUTS := flow/scan_stitch.tcl flow/load.tcl $(BUILD)/4_1_global_place.odb
+$(STAMPS)/stitch.key: $(BUILD)/4_1_global_place.odb FORCE
+	$(call stage_key,stitch,$(STITCH_INPUTS))
+$(BUILD)/4_2_stitch.odb: $(STAMPS)/stitch.key
+	$(call run_stage,4_2_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+# repair and detailed placement
+# place.tcl reads 4_1_global_place.odb by name, so it runs in a folder of its
+# own where that name is the stitched database.
+PLACE_INPUTS := flow/place.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_2_stitch.odb
+$(STAMPS)/place.key: $(BUILD)/4_2_stitch.odb FORCE
 	$(call stage_key,floorplan place,$(PLACE_INPUTS))
 $(BUILD)/4_place.odb: $(STAMPS)/place.key
-	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+	@mkdir -p $(BUILD)/stitched
+	@ln -sf ../4_2_stitch.odb $(BUILD)/stitched/4_1_global_place.odb
+	$(call run_stage,4_place,DATR_OUT=$(BUILD)/stitched $(OPENROAD) flow/place.tcl)
+	@mv $(BUILD)/stitched/4_place.odb $(BUILD)/
+
+# clock trees and post-tree repair
+CTS_INPUTS := flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_place.odb
+$(STAMPS)/cts.key: $(BUILD)/4_place.odb FORCE
+	$(call stage_key,floorplan place cts,$(CTS_INPUTS))
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.key
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 
 # checks
 CHECK_ODB ?= $(BUILD)/4_place.odb
@@ -81,6 +101,13 @@ CHAINS ?= 0
 check-floorplan: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
 	DATR_ODB=$(CHECK_ODB) DATR_CHAINS=$(CHAINS) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# SKEW_LIMIT and INSERTION_LIMIT (ps) override the settings for a trial
+CLOCK_ODB ?= $(BUILD)/5_cts.odb
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	DATR_ODB=$(CLOCK_ODB) $(if $(SKEW_LIMIT),DATR_SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(INSERTION_LIMIT),DATR_INSERTION_LIMIT=$(INSERTION_LIMIT)) \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 ci-flow: $(BUILD)/4_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_1_global_place.odb

@@ -75,6 +75,17 @@ are standard cells without taps, fill and decap.
      - 5,362
      - 35,977
      - 005
+   * - scan chains and first clock trees
+     - ``rtl/`` at commit a4d5975
+     - clock trees with repair
+     - +0.5
+     - 0
+     - -10.0 ps at SS, 33 endpoints
+     - not run
+     - not run
+     - 5,762
+     - 38,171
+     - 006
 
 Records
 -------
@@ -84,3 +95,4 @@ Records
 * 003 First placement of the full RTL
 * 004 Floorplan check on a broken database
 * 005 Soft-store read path at P = 5
+* 006 Scan stitching and the first clock trees
