@@ -13,14 +13,17 @@ six units, eight SRAM macros and P = 5 interpolator lanes.
 The picture is the placed design of record 005 (macros blue, standard cells
 orange, pins red).
 
-**Status: not signed off.** The design has been taken through placement.
-Clock trees, routing, GDS and the full sign-off run have not been run yet,
-so most targets below are still open.
+**Status: not signed off.** The design has been taken through placement,
+scan stitching and a first clock-tree stage. The first trees miss the
+insertion and skew limits, and routing, GDS and the full sign-off run have
+not been run yet, so most targets below are still open.
 
 ## Targets
 
-Figures come from commit `d3acc03` (RTL) and its flow run, record 005 in `runs/`,
-and from the bench run of the sign-off command on the same RTL. Placement
+Figures come from the RTL of commit `d3acc03` (unchanged since): its flow
+run to placement (record 005 in `runs/`), the scan and clock-tree run on it
+(record 006), and the sign-off command's bench, coverage and mutant runs on
+the same RTL. Placement
 figures use ideal clocks at SS, so they are estimates of what the routed
 design will give.
 
@@ -32,13 +35,13 @@ design will give.
 | setup at SS, placement, within 5% of the period | -46 / -93 / -50 ps | +117.4 / +287.5 / +270.1 ps (clk_core / clk_cfg / clk_dec) | run 005 | met at placement |
 | setup at SS with OCV after routing | 0 ps | not run | | open |
 | hold at SS, TT and FF in both modes | 0 ps | not run | | open |
-| skew per domain | 80 ps | not run (no clock tree yet) | | open |
-| insertion delay | 350 ps | not run | | open |
-| hold buffers and delay cells | 10% of standard-cell area | not run | | open |
+| skew per domain | 80 ps | 139.2 / 36.5 / 69.3 / 150.3 ps (clk_core / clk_cfg / clk_dec / scan_clk), macro pins counted, SS, before routing | record 006 | missed (clk_core, scan_clk) |
+| insertion delay | 350 ps | 488.1 / 472.3 / 464.4 / 597.7 ps, SS, before routing | record 006 | missed |
+| hold buffers and delay cells | 10% of standard-cell area | 1.72% at SS after the first tree (33 hold endpoints still failing; TT and FF not run) | record 006 | open |
 | SLVT share | 25% of cells | 5.7% at placement | run 005 | met at placement |
 | utilisation at floorplan | 53% | 53.0% | run 005 | met |
 | static IR drop per rail | 2.5% | not run | | open |
-| scan chains | 16, balanced within 5% | not stitched yet | | open |
+| scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches | record 006 | met on the stitched database |
 
 ## What is closed and what is open
 
@@ -58,9 +61,15 @@ Closed at this commit:
 
 Open:
 
-* Scan stitching, clock trees, hold repair, routing, GDS and the hand-off
-  views, and with them the full sign-off run and every target that needs a
-  routed layout.
+* Clock trees within 350 ps of insertion and 80 ps of skew, hold repair at
+  TT and FF, routing, GDS and the hand-off views, and with them the full
+  sign-off run and every target that needs a routed layout.
+* A timing exception with a written reason for the scan paths through the
+  lockup latches, which the flow's SDC times on the functional clocks, and
+  the `dec_out_ready` input into two clock-gate enables, which misses setup
+  by up to 51 ps after the tree (record 006).
+* The floorplan check's chain trace stops at repair buffers, so it passes on
+  the stitched database but not after repair (record 006).
 * The project's own scripts for skew and insertion, hold by group and corner,
   hold-cell area, SLVT share on the final layout and the scan shift
   simulation.
