@@ -69,14 +69,16 @@ First review
      - The clock pins and their muxes stand together at the middle of the
        north edge (``clk_dec`` at the south), and the functional trees are
        balanced to one insertion.
-     - clock report on the routed layout (not run yet)
+     - ``make clock-report`` (run record 006, before routing): a miss,
+       with 488 ps of insertion on ``clk_core`` and 598 ps on ``scan_clk``
    * - DR7
      - Early macro clock taps push skew over 80 ps, and hold at the macro
        inputs fails at FF.
      - serious
      - Macro clock pins count in the skew figure, with a lead of about
        30 ps, and two hold cells per live macro input are budgeted.
-     - clock and hold reports on the routed layout (not run yet)
+     - ``make clock-report`` and the hold report (run record 006, before
+       routing, SS only): a miss, with 139 ps of skew on ``clk_core``
    * - DR8
      - A centred macro row leaves 15 um bands, too small for an upright
        64x64 macro.
