@@ -109,8 +109,9 @@ clock-report: $(CLOCK_ODB)
 	DATR_ODB=$(CLOCK_ODB) $(if $(SKEW_LIMIT),DATR_SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(INSERTION_LIMIT),DATR_INSERTION_LIMIT=$(INSERTION_LIMIT)) \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
-ci-flow: $(BUILD)/4_1_global_place.odb
+ci-flow: $(BUILD)/4_2_stitch.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_1_global_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_2_stitch.odb CHAINS=1
 
 place-image: $(BUILD)/4_place.odb
 	@mkdir -p $(LOGS)

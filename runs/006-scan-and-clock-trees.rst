@@ -215,3 +215,20 @@ Not checked
 Hold at TT and FF, since the stage loads only the SS libraries. Routing,
 extraction and the hold report by group. The lockup latch exceptions and the
 two clock-gate enables. The scan shift simulation through the chain list.
+
+Chain trace after repair
+------------------------
+
+The floorplan check first followed the first buffer that it met behind a
+flip-flop's QN, which after repair can lead into the functional fanout, so it
+reported only 2 chains on ``4_place.odb`` and 10 on ``5_cts.odb``. It now
+searches every buffer branch and takes the first SI, lockup D or
+``scan_out`` that it reaches::
+
+  4_1_global_place  check_floorplan: FAIL scan_chains      not stitched: no scan_in reaches a scan_out   (CHAINS=1)
+  4_2_stitch        check_floorplan: PASS scan_chains      16 of 16 chains, 368 to 369 flops (0.3% apart)
+  4_place           check_floorplan: PASS scan_chains      16 of 16 chains, 368 to 369 flops (0.3% apart)
+  5_cts             check_floorplan: PASS scan_chains      16 of 16 chains, 368 to 369 flops (0.3% apart)
+
+``make ci-flow`` now also stitches the chains and checks them with
+``CHAINS=1``, which adds about ten seconds to CI.

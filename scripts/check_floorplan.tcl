@@ -325,6 +325,45 @@ foreach inst [$block getInsts] {
 result supply_pins [expr {![llength $open]}] "[llength $open] supply pins off their net [lrange $open 0 3]"
 
 # scan chains
+# Find the next chain element behind a net. Repair puts buffers and hold
+# cells on the scan path, and the QN net also feeds functional logic, so
+# search every buffer branch and take the first SI, lockup D or scan_out.
+proc next_stage {net} {
+    set queue [list $net]
+    set visited [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SI" && [string match SDF* $master]} {
+                return [list flop $inst]
+            }
+            if {$pin eq "D" && [string match DLL* $master]} {
+                return [list latch $inst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+
 set lengths {}
 set broken {}
 for {set index 0} {$index < $scan(chains)} {incr index} {
@@ -337,33 +376,22 @@ for {set index 0} {$index < $scan(chains)} {incr index} {
     set length 0
     set end ""
     set seen [dict create]
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-        dict set seen [$net getName] 1
-        set next "NULL"
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                set end [$bterm getName]
-            }
-        }
-        if {$end ne ""} break
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SI" && [string match SDF* $master]} {
-                incr length
-                set next [[$inst findITerm QN] getNet]
-            } elseif {$pin eq "D" && [string match DLL* $master]} {
-                set next [[$inst findITerm Q] getNet]
-            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
-                set next [[$inst findITerm Y] getNet]
-            } else {
-                continue
-            }
+    while {$net ne "NULL"} {
+        set stage [next_stage $net]
+        if {![llength $stage]} break
+        lassign $stage kind object
+        if {$kind eq "port"} {
+            set end $object
             break
         }
-        set net $next
+        if {[dict exists $seen [$object getName]]} break
+        dict set seen [$object getName] 1
+        if {$kind eq "flop"} {
+            incr length
+            set net [[$object findITerm QN] getNet]
+        } else {
+            set net [[$object findITerm Q] getNet]
+        }
     }
     if {$end eq ""} {
         lappend broken "scan_in\[$index\]:open after $length flops"

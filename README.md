@@ -68,8 +68,6 @@ Open:
   lockup latches, which the flow's SDC times on the functional clocks, and
   the `dec_out_ready` input into two clock-gate enables, which misses setup
   by up to 51 ps after the tree (record 006).
-* The floorplan check's chain trace stops at repair buffers, so it passes on
-  the stitched database but not after repair (record 006).
 * The project's own scripts for skew and insertion, hold by group and corner,
   hold-cell area, SLVT share on the final layout and the scan shift
   simulation.
@@ -95,8 +93,8 @@ The test command, which CI runs through `.ci/run`:
 
 It regenerates the model's cases and the coefficient package and compares
 them with the committed ones, runs `signoff run signoff/datr.toml --only
-lock,design,bench,coverage,mutants`, runs `make xcheck`, builds the flow through global placement with
-the floorplan check, and runs `signoff run signoff/datr.toml --early` on the
+lock,design,bench,coverage,mutants`, runs `make xcheck`, builds the flow through global placement and scan stitching with
+the floorplan check (chains included), and runs `signoff run signoff/datr.toml --early` on the
 placed database.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
