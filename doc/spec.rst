@@ -204,7 +204,7 @@ A pass takes ``G`` issue cycles, one per group, plus a fill: the window
 prefetch before the first group issues, the nine stages to the lane outputs,
 the output packer and the FIFO write. With the decoder always ready no stall
 occurs after the first group. The budget is ``36,864/P + 184`` cycles for a
-full sector, 9,400 at P = 4.
+full sector, 7,556 at P = 5, the value that synthesis chose.
 
 Unit interfaces
 ---------------
