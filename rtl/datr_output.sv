@@ -73,6 +73,7 @@ module datr_output #(
   logic        source_valid;
   logic [63:0] source_data;
   logic        present;
+  logic        offer;
   logic        frame_start;
   logic        frame_end;
   logic        data_gclk;
@@ -321,7 +322,7 @@ module datr_output #(
 
   datr_clock_gate u_count_gate (
     .clk         (clk_dec),
-    .enable      (frame_start | present | ~dec_rst_n),
+    .enable      (frame_start | offer | ~dec_rst_n),
     .test_enable (scan_en),
     .gclk        (count_gclk)
   );
@@ -333,7 +334,7 @@ module datr_output #(
     end else if (frame_start) begin
       presented <= 13'd0;
       frame_beats <= frame_length;
-    end else begin
+    end else if (out_free) begin
       presented <= presented + 13'd1;
     end
   end
@@ -343,11 +344,15 @@ module datr_output #(
   assign pop = frame_busy & ~padding & head_valid & ~skid_valid;
   assign source_valid = padding ? (presented != frame_beats) : (skid_valid | pop);
   assign source_data = padding ? 64'd0 : (skid_valid ? skid_data : head_data);
-  assign present = frame_busy & out_free & source_valid;
+  assign offer = frame_busy & source_valid;
+  assign present = offer & out_free;
 
+  // The output gates open on offer alone, and dec_out_ready selects at the
+  // registers, because a gate's clock arrives well before the mean register
+  // arrival that the port budget counts from.
   datr_clock_gate u_data_gate (
     .clk         (clk_dec),
-    .enable      (present | ~dec_rst_n),
+    .enable      (offer | ~dec_rst_n),
     .test_enable (scan_en),
     .gclk        (data_gclk)
   );
@@ -355,7 +360,7 @@ module datr_output #(
   always_ff @(posedge data_gclk) begin
     if (!dec_rst_n) begin
       dec_out_data <= 64'd0;
-    end else begin
+    end else if (out_free) begin
       dec_out_data <= source_data;
     end
   end
@@ -373,7 +378,7 @@ module datr_output #(
   // Park a popped beat while the presented one waits
   datr_clock_gate u_skid_gate (
     .clk         (clk_dec),
-    .enable      ((pop & ~out_free) | ~dec_rst_n),
+    .enable      (pop | ~dec_rst_n),
     .test_enable (scan_en),
     .gclk        (skid_gclk)
   );
