@@ -20,6 +20,15 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 # exactly one of them to each tree while scan_mode stays free in this file.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_cfg clk_dec}]
 
+# Ignore the lockup latches on the functional clocks, because a chain passes
+# them only while scan_en is high, when scan_clk drives every tree. Without
+# this the latches read as crossings between the functional clocks. Shift
+# paths through them stay timed on scan_clk and get hold repair.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    set_false_path -from [get_clocks {clk_core clk_cfg clk_dec}] -through $lockup_outputs
+}
+
 # hold margin and derates
 set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95

@@ -18,6 +18,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Keep every scan flop on its functional data input.
 set_case_analysis 0 [get_ports scan_en]
 
+# Disable the checks at every scan input. With scan_en low no flop captures
+# SI, but the timer still checks it, and the lockup latches at a domain
+# change would read as crossings between functional clocks.
+set_disable_timing -from CLK -to SI [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
 # hold margin and derates
 set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95

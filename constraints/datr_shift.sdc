@@ -10,6 +10,18 @@ set_case_analysis 1 [get_ports scan_mode]
 # Keep every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Disable the checks at every scan flop's data input but the reset
+# synchronizers'. With scan_en high no flop captures D, but the timer still
+# checks it, from ports that the tester holds and across trees that are not
+# balanced for it. The reset pins keep their own bound below.
+set data_flops {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    if {![string match u_rst_*sync.stage0* [get_full_name $cell]]} {
+        lappend data_flops $cell
+    }
+}
+set_disable_timing -from CLK -to D $data_flops
+
 # hold margin and derates
 set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
@@ -44,3 +56,10 @@ set_input_delay {*}$scan_reference -max 2000 $functional_inputs
 set_input_delay {*}$scan_reference -min 0 $functional_inputs
 set_output_delay {*}$scan_reference -max 2000 $functional_outputs
 set_output_delay {*}$scan_reference -min 0 $functional_outputs
+
+# Bound the reset pins into their synchronizers by one scan_clk period and
+# drop their hold check, because the pins are asynchronous in this mode too
+# and the tester holds them while it shifts.
+set reset_sync_inputs [get_pins {u_rst_*sync.stage0*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_dec_n}] -to $reset_sync_inputs
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_dec_n}] -to $reset_sync_inputs

@@ -196,7 +196,9 @@ stage stops unless every supply pin, the macros' included, reaches the grid.
 Routing layers
 --------------
 
-Signals route on M2 to M7, and clock nets on M4 to M7. M1 carries only the
+Signals route on M2 to M7, and clock nets on M6 and M7, whose resistance
+(11.9 and 12.5 ohm/um in the platform's estimate) is about 60% of that of M4
+and M5. M1 carries only the
 pins of the cells, which keeps signals within M1 to M7. M8 and M9 carry supply
 only. The global router reduces the capacity of every signal layer by 25%.
 
@@ -319,6 +321,18 @@ Timing exceptions
    * - ``scan_clk`` logically exclusive with the functional clocks
      - flow
      - each clock mux passes exactly one of them, and the flow file leaves ``scan_mode`` free
+   * - setup and hold checks at ``SI`` disabled on every scan flip-flop
+     - func
+     - ``scan_en`` is held low, so no flip-flop captures ``SI``, but the timer checks it and would time the lockup latches as crossings between functional clocks
+   * - setup and hold checks at ``D`` disabled on every scan flip-flop but the first stages of the reset synchronizers
+     - shift
+     - ``scan_en`` is held high, so every flip-flop captures ``SI``, but the timer checks ``D`` too, from ports that the tester holds and across trees that are not balanced for it
+   * - 10,000 ps ``set_max_delay -ignore_clock_latency`` and no hold check from the reset pins to the first stage of every ``datr_reset_sync``
+     - shift
+     - the reset pins are asynchronous in shift mode too, and the tester holds them while it shifts
+   * - no path from ``clk_core``, ``clk_cfg`` or ``clk_dec`` through the ``Q`` pin of a lockup latch
+     - flow
+     - a chain passes a lockup latch only while ``scan_en`` is high, when ``scan_clk`` clocks every tree; the functional clocks would time the latches as crossings (-138 and -1,142 ps in run record 006)
    * - 925 ps ``set_max_delay -ignore_clock_latency`` and no hold check, from ``clk_core`` and from ``clk_dec`` to the first stage of every ``datr_sync``
      - func, flow
      - the Gray pointers and handshake levels cross between asynchronous clocks; one period of the faster clock bounds the spread between bits, and hold has no meaning there
@@ -331,6 +345,13 @@ Timing exceptions
 
 No clock is declared asynchronous to another and no path is cut as a whole
 between two clocks. ``clk_core`` and ``clk_cfg`` are timed both ways.
+
+The disabled checks stand on two facts that are tested rather than assumed.
+With ``scan_en`` held low, sign-off's proof against the RTL, in which no
+flip-flop reads a scan input, shows that ``SI`` is never captured in
+functional mode. With ``scan_en`` held high, the scan shift simulation
+(``make scan-shift``) pushes a pattern through every chain and checks each bit
+at ``scan_out``, which fails if any flip-flop captures ``D``.
 
 Hold-cell budget
 ----------------
