@@ -5,6 +5,18 @@ load_stage 4_place.odb
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
+# Move the clock muxes and gates to the fastest flavour, because their delay
+# is a large share of the insertion delay at SS.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> cell flavour] || $flavour eq $cts(clock_flavour)} continue
+    if {![string match ICG* $cell] && ![string match u_clk_*_mux.* [$inst getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_$cts(clock_flavour)]
+    incr swapped
+}
+puts "cts: $swapped clock muxes and gates moved to $cts(clock_flavour)"
+
 # Find the tree roots at the clock muxes
 set roots [dict create]
 foreach {domain mux} $floorplan(clock_muxes) {
@@ -38,6 +50,32 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_enable -apply_ndr none
+
+# Move the first buffers of each tree beside the pin that drives them. The
+# builder puts a root at the middle of its sinks, and the mux or the scan_clk
+# port then drives the long wire with a slow edge. A strong root beside the
+# mux drives it instead, which takes about 25 ps off every sink.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set drivers {}
+foreach {domain mux} $floorplan(clock_muxes) {
+    set pin [[$block findInst $mux.u_select] findITerm Y]
+    lassign [[$pin getInst] getLocation] x y
+    lappend drivers [$pin getNet] $x $y
+}
+set scan_port [$block findBTerm $cts(scan_clock)]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+lappend drivers [$scan_port getNet] [$box xMin] [$box yMin]
+set core [$block getCoreArea]
+foreach {net x y} $drivers {
+    set step [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -$row_height : $row_height}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        $inst setLocation [expr {max($x, [$core xMin])}] [expr {min(max($y + $step, [$core yMin]), [$core yMax] - $row_height)}]
+        puts "cts: [$inst getName] moved beside the driver of [$net getName]"
+    }
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -79,16 +117,23 @@ proc clock_arrival {pin clock} {
 }
 
 # Mean register arrival of a domain at SS
+# The registers of each domain are found on the first call and kept, since
+# the balance buffers below change no register's domain.
 proc mean_arrival {domain} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set arrival [clock_arrival $pin $domain]
-        if {$arrival eq ""} continue
-        set total [expr {$total + $arrival}]
-        incr count
+    global domain_pins
+    if {![info exists domain_pins($domain)]} {
+        set domain_pins($domain) {}
+        foreach pin [all_registers -clock_pins] {
+            if {[clock_arrival $pin $domain] ne ""} {
+                lappend domain_pins($domain) $pin
+            }
+        }
     }
-    return [expr {$total / max(1, $count)}]
+    set total 0.0
+    foreach pin $domain_pins($domain) {
+        set total [expr {$total + [clock_arrival $pin $domain]}]
+    }
+    return [expr {$total / max(1, [llength $domain_pins($domain)])}]
 }
 
 # Delay each earlier tree at its mux to the reference tree's mean arrival,
@@ -102,7 +147,7 @@ foreach {domain mux} $floorplan(clock_muxes) {
     while {$reference - [mean_arrival $domain] > $cts(balance_tolerance) && $count < $cts(balance_limit)} {
         set name ${domain}_balance_$count
         set tree_net [$mux_output getNet]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_input]
         $net setSigType CLOCK
         $mux_output disconnect
         $mux_output connect $net
@@ -156,54 +201,7 @@ foreach entry $macro_pins {
 }
 estimate_parasitics -placement
 
-# Read the constraints again, now with the tree's arrivals
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew
-
-# Repair setup at SS
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-
-# Repair hold with the delay cells released
-unset_dont_use [get_lib_cells $cts(hold_cells)]
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-set_dont_use $place(dont_use)
-
-# Legalise
+# Legalise and save the trees
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 global_connect
-write_db $out/5_cts.odb
-
-# Report the trees, timing and hold cells
-estimate_parasitics -placement
-report_stage cts
-report_clock_skew
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set worst [find_timing_paths -path_delay min -path_group [list $name] -group_path_count 1]
-    set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
-    puts "cts: $name hold WNS $wns ps at SS"
-}
-set dbu2 [expr {double($dbu) ** 2}]
-set hold_area 0.0
-set hold_count 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {$master eq "NULL" || [$master isBlock]} continue
-    set area [expr {[$master getWidth] * [$master getHeight] / $dbu2}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
-        incr hold_count
-    }
-}
-puts [format "cts: %d hold cells, %.1f um2, %.2f%% of standard-cell area" $hold_count $hold_area \
-    [expr {100.0 * $hold_area / $cell_area}]]
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+write_db $out/5_1_cts.odb

@@ -12,14 +12,46 @@ proc read_kit {} {
     read_libraries
 }
 
-proc read_libraries {} {
+# Read the slow corner alone, or every listed corner for repair across them.
+# The macros have one typical view, which serves each corner.
+proc read_libraries {{corners {}}} {
     global platform
 
     # The kit's Liberty has timing groups on output pins that STA ignores.
     suppress_message STA 1212
-    foreach lib [concat $platform(libs) $platform(macro_libs)] {
-        read_liberty $lib
+    if {![llength $corners]} {
+        foreach lib [concat $platform(libs) $platform(macro_libs)] {
+            read_liberty $lib
+        }
+        return
     }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $platform(libs) {
+            read_liberty -corner $corner [string map [list _$platform(corner)_ _${corner}_] $lib]
+        }
+        foreach lib $platform(macro_libs) {
+            read_liberty -corner $corner [macro_library $lib $corner]
+        }
+    }
+}
+
+# Copy a macro's Liberty under a library name of the corner's own, because
+# OpenSTA reads a second library of the same name into the first corner only.
+proc macro_library {lib corner} {
+    global out
+    file mkdir $out/corner_libs
+    set copy $out/corner_libs/[file rootname [file tail $lib]]_$corner.lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text "library (\\1_$corner)" text]} {
+        error "load: no library name in $lib"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
 }
 
 # Read the SDC and stop on a name that matches nothing or an endpoint
@@ -41,10 +73,10 @@ proc read_constraints {} {
     }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners {}}} {
     global out
     read_db $out/$odb
-    read_libraries
+    read_libraries $corners
     read_constraints
     source $::platform(rc)
 }

@@ -147,6 +147,8 @@ proc output_net {inst} {
 
 set buffer_master [$db findMaster $stitch(port_buffer)]
 set lockup_master [$db findMaster $stitch(lockup)]
+set gate_master [$db findMaster $stitch(scan_out_gate)]
+set scan_enable_net [[$block findBTerm $scan(enable_port)] getNet]
 set lockups 0
 set listing [open $out/scan_chains.txt w]
 puts $listing "# chain order instance domain"
@@ -203,7 +205,18 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     if {$port_buffer eq "" || ![regexp {^BUF} [[$port_buffer getMaster] getName]]} {
         error "scan_stitch: scan_out\[$index\] has no port buffer"
     }
-    reconnect [$port_buffer findITerm A] $previous_net
+
+    # Gate the chain's end with scan_en ahead of the port buffer, so that
+    # scan_out stays low in functional mode as the RTL ties it.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm $stitch(gate_chain_pin)] connect $previous_net
+    [$gate findITerm $stitch(gate_enable_pin)] connect $scan_enable_net
+    [$gate findITerm Y] connect $gated_net
+    lassign [$port_buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    reconnect [$port_buffer findITerm A] $gated_net
 }
 close $listing
 

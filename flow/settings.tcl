@@ -78,7 +78,7 @@ set floorplan(north_clocks) {clk_core clk_cfg scan_clk rst_core_n}
 set floorplan(south_clocks) {clk_dec rst_dec_n}
 set floorplan(clock_muxes) {clk_core u_clk_core_mux clk_cfg u_clk_cfg_mux clk_dec u_clk_dec_mux}
 set floorplan(signal_layers) M2-M7
-set floorplan(clock_layers) M4-M7
+set floorplan(clock_layers) M6-M7
 set floorplan(layer_adjustment) 0.25
 
 # power grid
@@ -121,12 +121,18 @@ set stitch(column_width) 12.0
 set stitch(sync_first) *sync*.stage0*
 set stitch(lockup) DLLx1_ASAP7_75t_$platform(primary)
 set stitch(port_buffer) $platform(buffer)
+set stitch(scan_out_gate) AND2x2_ASAP7_75t_$platform(primary)
+set stitch(gate_chain_pin) A
+set stitch(gate_enable_pin) B
 
 # clock trees
 set cts(macro_clock_pins) {clk wclk rclk}
-set cts(wire_layer) M5
-set cts(buffers) [list BUFx12f_ASAP7_75t_$platform(primary) BUFx12_ASAP7_75t_$platform(primary)]
-set cts(root_buffer) BUFx16f_ASAP7_75t_$platform(primary)
+set cts(scan_clock) scan_clk
+set cts(corners) {SS TT FF}
+set cts(clock_flavour) SL
+set cts(wire_layer) M6
+set cts(buffers) {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(macro_advance) 30
 set cts(tap_weight) 1.0
 set cts(setup_margin) 0
@@ -136,6 +142,34 @@ set cts(hold_buffer_percent) 10
 set cts(skew_limit) 80
 set cts(insertion_limit) 350
 set cts(reference_clock) clk_core
-set cts(balance_buffer) BUFx4f_ASAP7_75t_$platform(primary)
+set cts(balance_buffer) BUFx4f_ASAP7_75t_SL
 set cts(balance_tolerance) 10
 set cts(balance_limit) 24
+
+# routing
+set route(signal_layers) $floorplan(signal_layers)
+set route(layer_adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route(congestion_iterations) 50
+set route(antenna_iterations) 5
+set route(antenna_margin) 10
+set route(end_iteration) 64
+set route(drc_report_step) 5
+
+# finishing
+set finish(fill_cells) {}
+set finish(cell_gds) {}
+foreach vt $platform(vts) {
+    set tag [string map {VT {}} $vt]
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend finish(fill_cells) ${cell}_ASAP7_75t_$tag
+    }
+    lappend finish(cell_gds) $kit/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set finish(rcx_rules) $kit/rcx_patterns.rules
+set finish(via_layers) {V1 V2 V3 V4 V5 V6 V7 V8}
+
+# post-route repair
+set eco(slew_margin) 20
+set eco(cap_margin) 20
+set eco(setup_margin) 0
+set eco(hold_margin) 5

@@ -26,7 +26,7 @@ cts: $(BUILD)/5_cts.odb
 # its inputs changed, so that make reruns stages by content and not by date.
 define stage_key
 	@mkdir -p $(STAMPS)
-	@{ echo "$(TOOLS)"; tclsh flow/stamp.tcl $(1); sha256sum $(2); } > $@.new
+	@{ echo "$(TOOLS)"; tclsh flow/stamp.tcl $(1); sha256sum $(2) | cut -d" " -f1; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
@@ -88,12 +88,19 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.key
 	$(call run_stage,4_place,DATR_OUT=$(BUILD)/stitched $(OPENROAD) flow/place.tcl)
 	@mv $(BUILD)/stitched/4_place.odb $(BUILD)/
 
-# clock trees and post-tree repair
+# clock trees
 CTS_INPUTS := flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_place.odb
 $(STAMPS)/cts.key: $(BUILD)/4_place.odb FORCE
 	$(call stage_key,floorplan place cts,$(CTS_INPUTS))
-$(BUILD)/5_cts.odb: $(STAMPS)/cts.key
-	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/5_1_cts.odb: $(STAMPS)/cts.key
+	$(call run_stage,5_1_cts,$(OPENROAD) flow/cts.tcl)
+
+# post-tree repair at every corner
+CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/5_1_cts.odb
+$(STAMPS)/cts_repair.key: $(BUILD)/5_1_cts.odb FORCE
+	$(call stage_key,floorplan place cts,$(CTS_REPAIR_INPUTS))
+$(BUILD)/5_cts.odb: $(STAMPS)/cts_repair.key
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts_repair.tcl)
 
 # checks
 CHECK_ODB ?= $(BUILD)/4_place.odb
@@ -101,13 +108,6 @@ CHAINS ?= 0
 check-floorplan: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
 	DATR_ODB=$(CHECK_ODB) DATR_CHAINS=$(CHAINS) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-
-# SKEW_LIMIT and INSERTION_LIMIT (ps) override the settings for a trial
-CLOCK_ODB ?= $(BUILD)/5_cts.odb
-clock-report: $(CLOCK_ODB)
-	@mkdir -p $(LOGS)
-	DATR_ODB=$(CLOCK_ODB) $(if $(SKEW_LIMIT),DATR_SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(INSERTION_LIMIT),DATR_INSERTION_LIMIT=$(INSERTION_LIMIT)) \
-	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 ci-flow: $(BUILD)/4_2_stitch.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_1_global_place.odb

@@ -359,6 +359,11 @@ proc next_stage {net} {
             if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
+
+            # Pass the scan_en gate in front of each scan_out port
+            if {[[$iterm getMTerm] getName] eq $::stitch(gate_chain_pin) && [[$inst getMaster] getName] eq $::stitch(scan_out_gate)} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
         }
     }
     return {}

@@ -1,0 +1,22 @@
+# Full sign-off, run outside CI
+
+.PHONY: signoff signoff-run
+
+# Build through GDS and the views, then run the sign-off command and every
+# own check. Each check runs even after another has failed, so that one run
+# lists every miss, and the target fails at the end if any did.
+signoff:
+	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the layout or its views could not be built"; exit 1; }
+	@failed=""; \
+	for target in signoff-run own-checks scan-shift xcheck check-floorplan-final; do \
+	    echo "signoff: make $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every step passed"
+
+signoff-run: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+check-floorplan-final: $(BUILD)/final.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/final.odb CHAINS=1
