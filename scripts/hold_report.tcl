@@ -1,83 +1,26 @@
 # DATR hold report by group
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/sta_session.tcl
 set script [file normalize [info script]]
+set report_name hold_report
 set corners {SS TT FF}
 set modes {func shift}
-
-proc fail {message} {
-    puts "hold_report: FAIL $message"
-    exit 1
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
 
 # Check the inputs
 set odb_file [setting DATR_ODB ""]
 set chains_file [setting DATR_CHAINS [file dirname $odb_file]/scan_chains.txt]
 set spef_file [setting DATR_SPEF ""]
-set estimate [expr {[setting DATR_ESTIMATE 0] eq "1"}]
-foreach {label file} [list database $odb_file "chain list" $chains_file] {
-    if {$file eq "" || ![file exists $file]} {
-        fail "$label: '$file' is missing"
-    }
-}
-if {$spef_file ne ""} {
-    if {![file exists $spef_file]} {
-        fail "parasitics: $spef_file is missing"
-    }
-    set parasitics "extracted, $spef_file"
-} elseif {$estimate} {
-    set parasitics "ESTIMATED FROM PLACEMENT (DATR_ESTIMATE=1, clock wires on $cts(wire_layer)), NOT FOR SIGN-OFF"
-} else {
-    fail "parasitics: set DATR_SPEF to the routed design's SPEF, or DATR_ESTIMATE=1 to estimate them for development"
-}
+require database $odb_file
+require "chain list" $chains_file
+set parasitics [parasitics_source $spef_file]
 
 # Measure one corner and mode
 proc measure {corner mode part_file} {
-    global platform floorplan cts odb_file chains_file spef_file script
+    global cts chains_file
 
     set start [clock seconds]
-    set sdc_file [file dirname $script]/../constraints/datr_$mode.sdc
-    if {![file exists $sdc_file]} {
-        error "constraints: $sdc_file is missing"
-    }
-
-    # Load the database and the corner's Liberty alone
-    read_db $odb_file
-    suppress_message STA 1212
-    set libs [string map [list _$platform(corner)_ _${corner}_] $platform(libs)]
-    foreach lib [concat $libs $platform(macro_libs)] {
-        if {![file exists $lib]} {
-            error "Liberty: $lib is missing"
-        }
-        read_liberty $lib
-    }
-
-    # Annotate parasitics on both sides of the SDC, because a set_load that
-    # follows the annotation is timed wrongly until it is read again.
-    if {$spef_file ne ""} {
-        read_spef $spef_file
-    } else {
-        source $platform(rc)
-        set_wire_rc -clock -layer $cts(wire_layer)
-        estimate_parasitics -placement
-    }
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
-    if {$spef_file ne ""} {
-        read_spef $spef_file
-        check_annotation
-    } else {
-        estimate_parasitics -placement
-    }
-    if {$mode eq "shift"} {
-        puts "hold_report: $corner $mode [release_clock_gates]"
-    }
-    puts "hold_report: $corner $mode loaded in [expr {[clock seconds] - $start}] s"
+    load_session $corner $mode
 
     set block [ord::get_db_block]
     set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -222,43 +165,6 @@ proc measure {corner mode part_file} {
     puts "hold_report: $corner $mode done in [expr {[clock seconds] - $start}] s"
 }
 
-# Stop on a driven net that the SPEF leaves without parasitics. Drivers
-# without loads (dummy clock loads, unused macro outputs and ports) are
-# allowed, since the extractor writes no net for them.
-proc check_annotation {} {
-    utl::teeStringBegin
-    report_parasitic_annotation -report_unannotated
-    set text [utl::teeStringEnd]
-    if {![regexp {Found \d+ unannotated drivers} $text] || ![regexp {Found \d+ partially unannotated drivers} $text]} {
-        error "report_parasitic_annotation gave no driver counts"
-    }
-    set missing {}
-    foreach line [split $text \n] {
-        if {![regexp {^ (\S+)$} $line -> name]} continue
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} {
-            set pin [lindex [get_pins -quiet $name] 0]
-        }
-        if {$pin eq "" || $pin eq "NULL"} {
-            error "report_parasitic_annotation names $name, which is not in the design"
-        }
-        set pins [$pin connected_pin_iterator]
-        set loaded 0
-        while {[$pins has_next]} {
-            if {[[$pins next] is_load]} {
-                set loaded 1
-            }
-        }
-        $pins finish
-        if {$loaded} {
-            lappend missing $name
-        }
-    }
-    if {[llength $missing]} {
-        error "[llength $missing] driven nets have no parasitics in the SPEF, for example [lrange $missing 0 4]"
-    }
-}
-
 # Summarise one group line from its endpoint slacks
 proc summary {group item endpoints} {
     upvar 1 holds_at holds_at hold_area hold_area corner corner mode mode
@@ -378,39 +284,6 @@ proc fanout_endpoints {inst} {
     return $endpoints
 }
 
-# Take the scan enable off the clock gates. OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1, which would leave the registers
-# behind every gate untimed in shift mode. Every other load of scan_en keeps
-# the constant, and a gate with SE high passes the clock in silicon anyway.
-proc release_clock_gates {} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm scan_en]
-    if {$port eq "NULL"} {
-        error "scan_en port is missing"
-    }
-    set pending [list [$port getNet]]
-    set loads {}
-    set gates 0
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB)} $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                incr gates
-            } else {
-                lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $loads
-    return "scan_en held at 1 on [llength $loads] pins and released on $gates clock gates"
-}
-
 # Read the chain list and mark the first flop after each domain change
 proc read_chains {file} {
     set channel [open $file]
@@ -445,106 +318,24 @@ proc read_chains {file} {
     return [list $chains $changes]
 }
 
-# Measure one session and leave
-if {[info exists ::env(DATR_CORNER)]} {
-    if {[catch {measure $::env(DATR_CORNER) $::env(DATR_MODE) $::env(DATR_PART)} message]} {
-        puts "hold_report: FAIL $::env(DATR_CORNER) $::env(DATR_MODE): $message"
-        exit 1
-    }
-    exit 0
-}
+serve_session
 
-# Run one session per corner and mode, a few at a time
+# Run the sessions
 set report_file [setting DATR_REPORT [file dirname $odb_file]/reports/hold_report.txt]
-set part_dir [file rootname $report_file]
-file mkdir $part_dir
-set jobs [expr {min(3, max(1, [setting DATR_JOBS 1]))}]
-set threads [setting DATR_THREADS 4]
-puts "hold_report: $odb_file, parasitics $parasitics"
-puts "hold_report: [llength $corners] corners and [llength $modes] modes, $jobs sessions at a time, logs in $part_dir"
-
-set queue {}
-foreach corner $corners {
-    foreach mode $modes {
-        lappend queue [list $corner $mode]
-        file delete -force $part_dir/${corner}_$mode.txt
-    }
-}
-set running 0
-set session_failures {}
-
-proc start_next {} {
-    global queue running part_dir threads script
-    if {![llength $queue]} return
-    set queue [lassign $queue next]
-    lassign $next corner mode
-    set ::env(DATR_CORNER) $corner
-    set ::env(DATR_MODE) $mode
-    set ::env(DATR_PART) $part_dir/${corner}_$mode.txt
-    set log [open $part_dir/${corner}_$mode.log w]
-    set channel [open |[list openroad -exit -no_init -threads $threads $script 2>@1] r]
-    unset ::env(DATR_CORNER) ::env(DATR_MODE) ::env(DATR_PART)
-    fconfigure $channel -blocking 0 -buffering line
-    fileevent $channel readable [list session_output $channel $log $corner $mode]
-    incr running
-}
-
-proc session_output {channel log corner mode} {
-    global running session_failures
-    if {[gets $channel line] >= 0} {
-        puts $log $line
-        if {[string match hold_report:* $line] || [string match {\[ERROR*} $line]} {
-            puts $line
-        }
-        return
-    }
-    if {![eof $channel]} return
-    fconfigure $channel -blocking 1
-    if {[catch {close $channel}]} {
-        lappend session_failures "$corner $mode"
-    }
-    close $log
-    incr running -1
-    start_next
-    if {!$running} {
-        set ::finished 1
-    }
-}
-
-for {set index 0} {$index < $jobs} {incr index} {
-    start_next
-}
-vwait finished
+run_sessions $corners $modes $report_file [list "$odb_file, parasitics $parasitics"]
 
 # Collect the sessions into one table
 set rows {}
 set failures {}
 foreach corner $corners {
     foreach mode $modes {
-        set part_file $part_dir/${corner}_$mode.txt
-        if {"$corner $mode" in $session_failures || ![file exists $part_file]} {
-            lappend failures "$corner $mode session failed, see $part_dir/${corner}_$mode.log"
-            continue
-        }
-        set channel [open $part_file]
-        set ended 0
         set groups {}
-        while {[gets $channel line] >= 0} {
-            if {[lindex $line 0] eq "end" && [llength $line] == 3} {
-                set ended 1
-            } elseif {[lindex $line 0] eq "row" && [llength $line] == 11} {
-                lappend rows [lrange $line 1 end]
-                lappend groups [lindex $line 1]
-                if {[lindex $line 5] eq "none" || [lindex $line 6] == 0} {
-                    lappend failures "$corner $mode [lindex $line 1] [lindex $line 2] has no timed endpoint"
-                }
-            } else {
-                lappend failures "$part_file: unparsed line: $line"
+        read_rows $corner $mode 11 line {
+            lappend rows [lrange $line 1 end]
+            lappend groups [lindex $line 1]
+            if {[lindex $line 5] eq "none" || [lindex $line 6] == 0} {
+                lappend failures "$corner $mode [lindex $line 1] [lindex $line 2] has no timed endpoint"
             }
-        }
-        close $channel
-        if {!$ended} {
-            lappend failures "$corner $mode results are incomplete"
         }
         set expected [expr {$mode eq "shift" ? {core/cfg sram scan} : {core/cfg sram}}]
         foreach group $expected {
