@@ -27,23 +27,7 @@ extract_routed 6_3_eco_before
 report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators
 
-# Note each net's pins, to find the nets that the repair touches
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-set before [net_pins]
-
 # Repair slew, setup at SS and hold at every corner on the extracted wires
-global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 unset_dont_use [get_lib_cells $cts(hold_cells)]
@@ -53,20 +37,20 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Drop the old wires of every net whose pins changed or moved
-set after [net_pins]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
+# Route every signal net again from a fresh global route. An incremental
+# route on the loaded database left stale guides on the repaired nets
+# (DRT "pin not visited") and the detailed router then crashed.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
-    incr touched
 }
-puts "eco: $touched nets changed by the repair"
-global_route -end_incremental
+puts "eco: wires of $cleared nets cleared"
+global_route -congestion_iterations $route(congestion_iterations)
 
 # Route the changed nets in detail
 if {[info exists ::env(DATR_THREADS)]} {
