@@ -10,6 +10,8 @@ BUILD ?= build/datr
 
 .PHONY: help
 help:
-	@echo "flow:   make synth | floorplan | pdn | place | ci-flow   (THREADS=$(THREADS), BUILD=$(BUILD))"
+	@echo "flow:    make synth | floorplan | pdn | global-place | stitch | place | cts | route | eco | finish | gds   (THREADS=$(THREADS), BUILD=$(BUILD))"
+	@echo "views:   make extract | views"
+	@echo "checks:  make ci | signoff | own-checks | hold-report | cell-report | clock-report | scan-shift | xcheck | check-floorplan"
 
 -include mk/*.mk

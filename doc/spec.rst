@@ -417,4 +417,16 @@ Every flip-flop is a scan flip-flop (SDFH, output QN only, so the chain
 inverts at every stage) in one of 16 chains balanced within 5%. Chains are cut
 from one list that runs domain by domain and then by location, with a DLLx1
 lockup latch wherever a chain changes clock domain. Chip enable and write
-enable of every macro are forced inactive while ``scan_en`` is high.
+enable of every macro are forced inactive while ``scan_en`` is high. The
+flow gates the end of each chain with ``scan_en`` ahead of its ``scan_out``
+port buffer, so ``scan_out`` is low in functional mode, as the RTL ties it.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit ``7eafe88``, the last change that the
+flow's reports called for (the output clock-gate enables, whose setup from
+``dec_out_ready`` missed after the tree). The sign-off run and the own
+checks of that layout judge this RTL. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and is listed here with
+that reason.
