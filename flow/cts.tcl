@@ -75,6 +75,25 @@ foreach {net x y} $drivers {
         puts "cts: [$inst getName] moved beside the driver of [$net getName]"
     }
 }
+
+# Let the scan_clk root drive the three muxes itself. The builder puts a
+# second level of buffers between them, which adds its delay to every sink
+# in shift mode.
+set scan_root [lindex [lmap iterm [[$scan_port getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set scan_root_net [[$scan_root findITerm Y] getNet]
+foreach iterm [$scan_root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set branch [[$inst findITerm Y] getNet]
+    foreach load [$branch getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $scan_root_net
+    }
+    puts "cts: [$inst getName] taken out of the scan_clk tree"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $branch
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -163,41 +182,66 @@ foreach {domain mux} $floorplan(clock_muxes) {
         $count $cts(reference_clock) $reference]
 }
 
-# Hang each macro on a buffer of its own that arrives the set advance before
+# Drive each macro clock pin from a buffer of its own beside the pin, fed
+# from the tree output that brings the pin nearest the set advance before
 # the registers, since the earlier clock shortens the hold padding at the
-# macro inputs.
-# The distance weight stands for the wire to the macro pin.
+# macro inputs. A pin's 25 fF on a shared leaf net would delay the registers
+# there, and its wire from the band would delay the pin. The candidates are
+# ranked by arrival and distance, and the few best are timed in place.
 set dbu [$block getDbUnitsPerMicron]
 foreach domain [dict keys $roots] {
     set mean($domain) [mean_arrival $domain]
     set outputs($domain) [tree_outputs [dict get $roots $domain]]
 }
+set macro_buffer_master [[ord::get_db] findMaster $cts(macro_buffer)]
+set count 0
 foreach entry $macro_pins {
     lassign $entry iterm domain
     set target [expr {$mean($domain) - $cts(macro_advance)}]
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_cost 1e9
+    set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+    # Place the pin's own buffer in the band just above the pin
+    set name macro_clock_$count
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_output]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] \
+        [expr {int(min($y + $cts(macro_buffer_offset) * $dbu, [$core yMax] - $row_height))}]
+    $buffer setPlacementStatus PLACED
+    incr count
+
+    # Rank the tree outputs and time the best few
+    set ranked {}
     foreach output $outputs($domain) {
-        if {[info exists used($output)]} continue
         set arrival [clock_arrival [get_pins [[$output getInst] getName]/Y] $domain]
         if {$arrival eq ""} continue
         lassign [$output getAvgXY] found bx by
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + $cts(tap_weight) * $distance}]
-        if {$cost < $best_cost} {
+        lappend ranked [list [expr {abs($arrival + $cts(macro_buffer_delay) - $target) + $cts(tap_weight) * $distance}] $output]
+    }
+    if {![llength $ranked]} {
+        error "cts: no tapping point in the $domain tree"
+    }
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts(tap_candidates) - 1}]] {
+        set output [lindex $candidate 1]
+        [$buffer findITerm A] connect [$output getNet]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $macro_pin $domain]
+        [$buffer findITerm A] disconnect
+        if {abs($arrival - $target) < $best_error} {
             set best $output
-            set best_cost $cost
+            set best_error [expr {abs($arrival - $target)}]
             set best_arrival $arrival
         }
     }
-    if {$best eq ""} {
-        error "cts: no tapping point in the $domain tree"
-    }
-    set used($best) 1
-    $iterm connect [$best getNet]
-    puts [format "cts: %s on %s/Y at %.1f ps, registers at %.1f ps" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-        [[$best getInst] getName] $best_arrival $mean($domain)]
+    [$buffer findITerm A] connect [$best getNet]
+    puts [format "cts: %s by %s from %s/Y at %.1f ps, registers at %.1f ps" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        $name [[$best getInst] getName] $best_arrival $mean($domain)]
 }
 estimate_parasitics -placement
 

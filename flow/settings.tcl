@@ -134,6 +134,10 @@ set cts(wire_layer) M6
 set cts(buffers) {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(macro_advance) 30
+set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
+set cts(macro_buffer_offset) 1.5
+set cts(macro_buffer_delay) 25
+set cts(tap_candidates) 4
 set cts(tap_weight) 1.0
 set cts(setup_margin) 0
 set cts(hold_margin) 10
