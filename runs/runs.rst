@@ -87,6 +87,29 @@ are standard cells without taps, fill and decap.
      - 38,171
      - 006
 
+   * - first route of the first trees
+     - ``rtl/`` at commit a4d5975
+     - GDS
+     - +107.6 at SS, extracted
+     - not read
+     - -29 to -108 ps at SS after routing, not repaired
+     - 0
+     - 0 from the router
+     - not read
+     - 38,171
+     - 008
+   * - SLVT trees with roots beside the muxes, full sign-off run
+     - ``rtl/`` at commit 7eafe88
+     - GDS, full sign-off run
+     - met (sign-off ``slack``, both modes, SS and FF)
+     - 0
+     - met at SS, TT and FF in both modes
+     - 0
+     - 0 from the router, LVS passed
+     - 5,960 before fill
+     - 39,380
+     - 012
+
 Records
 -------
 
@@ -96,3 +119,9 @@ Records
 * 004 Floorplan check on a broken database
 * 005 Soft-store read path at P = 5
 * 006 Scan stitching and the first clock trees
+* 007 Clock trees within the insertion limit
+* 008 First routing, fill and GDS
+* 009 The own timing and area checks
+* 010 Scan shift simulation of the netlist
+* 011 Extraction and hand-off views
+* 012 First routed layout under the full sign-off run

@@ -79,3 +79,9 @@ name = ["fe_*", "dec_*", "cfg_*", "rst_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# scan inputs in func mode reach only SI pins, whose checks are disabled
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]

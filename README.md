@@ -8,74 +8,68 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Placed layout at P = 5](runs/005-placement-p5.png)
+![Routed layout at P = 5](runs/012-routed-layout.png)
 
-The picture is the placed design of record 005 (macros blue, standard cells
-orange, pins red).
+The picture is the routed design of record 012 before fill (macros blue,
+standard cells orange, pins red).
 
-**Status: not signed off.** The design has been taken through placement,
-scan stitching and a first clock-tree stage. The first trees miss the
-insertion and skew limits, and routing, GDS and the full sign-off run have
-not been run yet, so most targets below are still open.
+**Status: not signed off.** One routed, scan-stitched layout has been judged
+by a full run of `signoff run signoff/datr.toml` in both modes at SS, TT and
+FF, and by the project's own scripts. Its misses stand in `signoff/pending`
+with their figures, so the run ends SIGNOFF OPEN at best, not SIGNOFF PASS.
 
 ## Targets
 
-Figures come from the RTL of commit `d3acc03` (unchanged since): its flow
-run to placement (record 005 in `runs/`), the scan and clock-tree run on it
-(record 006), and the sign-off command's bench, coverage and mutant runs on
-the same RTL. Placement
-figures use ideal clocks at SS, so they are estimates of what the routed
-design will give.
+Figures come from commit `862c2f0` (RTL frozen at `7eafe88`): the flow run
+to GDS of record 012, the sign-off run on its `final.odb` and `final.gds`,
+and the own scripts on the same database with the flow's extraction
+(`make extract`). The macros have a typical Liberty only, so every timing
+figure that touches them is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | lanes P | 3 to 5, nearest 48,000 instances | 5 | synthesis and placement at P = 4 and 5 (record 003) | met |
-| instances (standard cells after placement repair) | about 48,000 | 35,977 placed, 36,356 synthesized | run 005 | below the estimate, reported as is |
-| pass cycles for a full sector | 36,864/P + 184 = 7,556.8 | 7,395 | bench `test=workload` | met (RTL) |
-| setup at SS, placement, within 5% of the period | -46 / -93 / -50 ps | +117.4 / +287.5 / +270.1 ps (clk_core / clk_cfg / clk_dec) | run 005 | met at placement |
-| setup at SS with OCV after routing | 0 ps | not run | | open |
-| hold at SS, TT and FF in both modes | 0 ps | not run | | open |
-| skew per domain | 80 ps | 139.2 / 36.5 / 69.3 / 150.3 ps (clk_core / clk_cfg / clk_dec / scan_clk), macro pins counted, SS, before routing | record 006 | missed (clk_core, scan_clk) |
-| insertion delay | 350 ps | 488.1 / 472.3 / 464.4 / 597.7 ps, SS, before routing | record 006 | missed |
-| hold buffers and delay cells | 10% of standard-cell area | 1.72% at SS after the first tree (33 hold endpoints still failing; TT and FF not run) | record 006 | open |
-| SLVT share | 25% of cells | 5.7% at placement | run 005 | met at placement |
-| utilisation at floorplan | 53% | 53.0% | run 005 | met |
-| static IR drop per rail | 2.5% | not run | | open |
-| scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches | record 006 | met on the stitched database |
+| instances (standard cells, taps, fill and decap aside) | about 48,000 | 39,380 routed, 36,399 synthesized | record 012 | below the estimate, reported as is |
+| pass cycles for a full sector | 36,864/P + 184 = 7,556.8 | 7,395 | sign-off `bench` and `gatesim` (bench `test=workload`) | met |
+| setup at SS with 5% OCV, extracted | 0 ps | met in every mode at SS and FF (sign-off `slack`, 36 of 36 items) | record 012 | met |
+| hold at SS, TT and FF in both modes | 0 ps | met at every corner and mode (sign-off `slack`); worst 4.8 ps at an SRAM pin at FF (`make hold-report`) | record 012 | met |
+| hold report by group | every group at every corner | complete, no failing endpoint (`make hold-report`) | record 012 | met |
+| skew per domain | 80 ps | 71.5 / 29.7 / 34.9 ps at SS (clk_core / clk_cfg / clk_dec), scan_clk 84.9 ps at SS; all within at TT and FF | `make clock-report`, record 012 | missed on scan_clk at SS |
+| insertion delay | 350 ps | 317.1 / 261.6 / 292.9 / 346.7 ps at SS (clk_core / clk_cfg / clk_dec / scan_clk) | `make clock-report`, record 012 | met |
+| clock-pin slew at TT | 60 ps (sign-off) | 79.3 ps on 16 of 5,891 clock pins | sign-off `clocks` | missed |
+| hold buffers and delay cells | 10% of standard-cell area | 3.65% (2,076 cells, 211.9 um2) | `make cell-report`, record 012 | met |
+| SLVT share | 25% of cells | 8.75% | `make cell-report`, record 012 | met |
+| utilisation at floorplan | 53% | 52.9% | `make cell-report` | met |
+| static IR drop per rail | 2.5% | 3.32% on VDD, 3.20% on VSS, at the output FIFO macro (estimate: macro power as specified) | sign-off `ir`, record 012 | missed |
+| scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches; every chain shifts in `make scan-shift` | records 006, 010, 012 | met |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 * The specification, the interface description and the review table
-  (`doc/`), with every serious review finding covered by a bench run.
-* The bit-exact reference model and the bench cases it writes (`model/`,
-  `tests/cases/`).
-* The whole RTL (`rtl/`), which passes all twelve bench runs and the
-  sign-off's mutant bars (29 of 30 over all modules and 15 of 20 in control
-  logic on the default draw), and the four-state Icarus simulation
-  (`make xcheck`), in which no control output is unknown after reset. Coverage is 99.8% of lines and 99.5% of branches, and is checked in CI.
-* The flow through placement, with the floorplan, the power grid and the
-  constraints of both modes, and the early sign-off run on the placed
-  database.
+  (`doc/`), and the RTL, frozen at `7eafe88` (see the specification's section
+  "RTL freeze").
+* The bench, coverage (in CI) and mutant bars, gate-level simulation of the
+  synthesized and final netlists, equivalence and the proof against the RTL.
+* The flow from synthesis to GDS with scan stitching, clock trees, routing,
+  post-route repair, fill and the hand-off views (`make views`, see
+  `doc/handoff.rst`), and the project's own scripts: hold report by group,
+  cell report, clock report, scan shift simulation and the four-state check.
+* On the final layout the sign-off checks of placement, routing, grid,
+  macros, LVS, structure, crossings, parasitics, electrical rules, slack in
+  both modes at every corner, constraints and exceptions passed.
 
-Open:
+Open, each in `signoff/pending` with its figure and cause:
 
-* Clock trees within 350 ps of insertion and 80 ps of skew, hold repair at
-  TT and FF, routing, GDS and the hand-off views, and with them the full
-  sign-off run and every target that needs a routed layout.
-* A timing exception with a written reason for the scan paths through the
-  lockup latches, which the flow's SDC times on the functional clocks, and
-  the `dec_out_ready` input into two clock-gate enables, which misses setup
-  by up to 51 ps after the tree (record 006).
-* The project's own scripts for skew and insertion, hold by group and corner,
-  hold-cell area, SLVT share on the final layout and the scan shift
-  simulation.
-* The review findings DR6, DR7 and DR12 (clock insertion and skew, macro
-  hold, `clk_cfg` drift at FF) need the clock report and the hold report
-  of the routed layout, which do not exist yet, so they are misses for now.
+* Clock-pin slew at TT on 16 pins (79.3 ps against 60 ps).
+* `scan_clk` skew at SS (84.9 ps against 80 ps), which keeps review finding DR6 a miss.
+* Static IR drop at the output FIFO macro (3.32% on VDD against 2.5%).
 * The surviving mutants listed in `tb/README.rst`, which no port-level test
   shows.
+* Record 012 lists what else the full run reported and what was not run.
+
+## Tools
 
 ## Tools
 
@@ -97,10 +91,14 @@ lock,design,bench,coverage,mutants`, runs `make xcheck`, builds the flow through
 the floorplan check (chains included), and runs `signoff run signoff/datr.toml --early` on the
 placed database.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make place-image`, `make check-floorplan` and `make cases`. Build outputs
-go to `build/datr/`. Make `build/` a link to a folder of your own outside the
-checkout if you want results to survive a new checkout.
+Other targets are listed by `make help`. `make signoff` builds every stage
+from synthesis to GDS and the views in `build/datr/`, runs `signoff run
+signoff/datr.toml` and the own scripts (`make own-checks`, `make
+scan-shift`, `make xcheck` and the floorplan check on the final database),
+and fails at the end if any of them failed. It takes about two and a half
+hours on 8 threads and runs outside CI. Build outputs go to `build/datr/`.
+Make `build/` a link to a folder of your own outside the checkout if you
+want results to survive a new checkout.
 
 ## Layout of the repository
 
@@ -108,12 +106,12 @@ checkout if you want results to survive a new checkout.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `datr.sv` is the top |
 | `sim/` | simulation models of the two SRAM macros |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, the four-state bench and the scan shift bench |
 | `model/` | the reference model and the generators of the coefficient table and the cases |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
 | `flow/` | one script per stage, and the settings by stage |
-| `scripts/` | the floorplan check |
+| `scripts/` | the project's own checks: floorplan, hold report, cell report, clock report, scan shift and four-state simulation |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, review table, integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
