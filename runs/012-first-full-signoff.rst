@@ -81,6 +81,7 @@ The full run on ``final.odb`` and ``final.gds``::
   FAIL  sdc          22 of 23 items passed
         fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns
   PASS  bench, routing, coverage, power, gatesim, rtl, macros, grid, parasitics, corners, design, size, lock
+  FAIL  ir           0 of 2 items passed
 
 The ``sdc`` miss came from the functional-mode input delay on ``scan_in``,
 which this run's configuration did not yet list. The configuration now
@@ -152,11 +153,28 @@ Only ``scan_clk`` at SS misses, on skew by 4.9 ps. In shift mode it spans all
 three trees, whose mean arrivals are balanced at the muxes within 10 ps, on
 top of the 71.5 ps of ``clk_core``.
 
+The run's last lines::
+
+  PASS  drc          3 of 3 items passed, 2199 s
+        note: the deck ran on 94 of the die's 468 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 2234 s
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for datr: run once with --record, and commit it
+  figures: ... setup_slack_ns=0.009557 hold_slack_ns=0.001405 ... power_mw=81.034 pass_fill_cycles=22.2
+  SIGNOFF FAIL datr (not signed off): 25 passed; failed: ir, clocks, sdc, record
+
+Worst slack over every mode and corner is +9.6 ps of setup and +1.4 ps of
+hold. The ``record`` check needs ``runs/signoff.csv`` from a run with
+``--record``, which was not made, and stands in ``signoff/pending``.
+
 Not run or not read
 -------------------
 
-The sign-off checks ``drc``, ``mutants`` and ``goals`` were still running when this record was written; their result is in the closing
-lines of the run's log and, where they failed, in ``signoff/pending``. The
-flow's own timing lines in ``6_finish.log`` disagree with sign-off (hold
--15.6 ps at SS there) and were not used. The cause of the 79 ps clock-pin
-slew at TT was not read from the layout.
+The ``sdc`` check was not run again after the configuration gained the
+functional budget of ``scan_in``. DRC ran on 94 of the 468 windows of the
+die, as the command chooses. The four-state bench on the final netlist
+(``make xcheck-netlist``) was not run. The flow's own timing lines in
+``6_finish.log`` disagree with sign-off (hold -15.6 ps at SS there) and were
+not used. The cause of the 79 ps clock-pin slew at TT was not read from the
+layout.

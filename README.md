@@ -31,8 +31,8 @@ figure that touches them is an estimate.
 | lanes P | 3 to 5, nearest 48,000 instances | 5 | synthesis and placement at P = 4 and 5 (record 003) | met |
 | instances (standard cells, taps, fill and decap aside) | about 48,000 | 39,380 routed, 36,399 synthesized | record 012 | below the estimate, reported as is |
 | pass cycles for a full sector | 36,864/P + 184 = 7,556.8 | 7,395 | sign-off `bench` and `gatesim` (bench `test=workload`) | met |
-| setup at SS with 5% OCV, extracted | 0 ps | met in every mode at SS and FF (sign-off `slack`, 36 of 36 items) | record 012 | met |
-| hold at SS, TT and FF in both modes | 0 ps | met at every corner and mode (sign-off `slack`); worst 4.8 ps at an SRAM pin at FF (`make hold-report`) | record 012 | met |
+| setup at SS with 5% OCV, extracted | 0 ps | +9.6 ps worst, every mode and corner (sign-off `slack`, 36 of 36 items) | record 012 | met |
+| hold at SS, TT and FF in both modes | 0 ps | +1.4 ps worst (sign-off `slack`, and `make hold-report` on every group) | record 012 | met |
 | hold report by group | every group at every corner | complete, no failing endpoint (`make hold-report`) | record 012 | met |
 | skew per domain | 80 ps | 71.5 / 29.7 / 34.9 ps at SS (clk_core / clk_cfg / clk_dec), scan_clk 84.9 ps at SS; all within at TT and FF | `make clock-report`, record 012 | missed on scan_clk at SS |
 | insertion delay | 350 ps | 317.1 / 261.6 / 292.9 / 346.7 ps at SS (clk_core / clk_cfg / clk_dec / scan_clk) | `make clock-report`, record 012 | met |
@@ -57,8 +57,10 @@ Closed at this commit:
   `doc/handoff.rst`), and the project's own scripts: hold report by group,
   cell report, clock report, scan shift simulation and the four-state check.
 * On the final layout the sign-off checks of placement, routing, grid,
-  macros, LVS, structure, crossings, parasitics, electrical rules, slack in
-  both modes at every corner, constraints and exceptions passed.
+  macros, DRC, LVS, structure, crossings, parasitics, electrical rules, slack
+  in both modes at every corner, constraints, exceptions, power, gate-level
+  simulation, mutants and goals passed. The run ended SIGNOFF FAIL on `ir`,
+  `clocks`, `sdc` and `record`, each listed below.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -67,6 +69,9 @@ Open, each in `signoff/pending` with its figure and cause:
 * Static IR drop at the output FIFO macro (3.32% on VDD against 2.5%).
 * The surviving mutants listed in `tb/README.rst`, which no port-level test
   shows.
+* The `sdc` miss of that run (no functional budget for `scan_in`) is
+  answered in the configuration but was not run again, and `record` needs
+  a run with `--record`.
 * Record 012 lists what else the full run reported and what was not run.
 
 ## Tools
