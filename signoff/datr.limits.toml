@@ -86,3 +86,10 @@ max = 5
 figure = "pass_fill_cycles"
 value = "bench_pass_cycles - 36864 / bench_lanes"
 max = 184
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist,
+# about 391 x 114.75 um, held to within 1% either way
+[[goal]]
+figure = "die_area_um2"
+min = 44200
+max = 45300
