@@ -32,13 +32,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn(cut_pitch_m6_m7)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
-# Reach the macros' M4 supply pins from the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $platform(macros) \
+# Reach the large macros' M4 supply pins from the M5 straps above them
+set large_macros [lsearch -all -inline -not -exact $platform(macros) $pdn(fifo_macro)]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $large_macros \
     -halo [lrepeat 4 $floorplan(halo)]
 add_pdn_stripe -grid macros -layer M5 -width $pdn(m5_width) -spacing $pdn(m5_spacing) \
     -pitch $pdn(m5_pitch) -offset $pdn(m5_offset)
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Give each FIFO macro a dense stack from its M4 pins up to the M9 straps
+# over it. Its 11 mA at the IR analysis' power dropped 23 mV through the
+# sparse M5 straps and the M6 straps out to the nearest M7.
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells $pdn(fifo_macro) \
+    -halo [lrepeat 4 $floorplan(halo)]
+foreach layer {M5 M6 M7 M8} {
+    lassign $pdn(fifo_[string tolower $layer]) width spacing pitch offset
+    add_pdn_stripe -grid fifo_macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
+add_pdn_connect -grid fifo_macros -layers {M6 M7} -cut_pitch $pdn(cut_pitch_m6_m7)
+add_pdn_connect -grid fifo_macros -layers {M7 M8}
+add_pdn_connect -grid fifo_macros -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 pdngen
 

@@ -104,6 +104,11 @@ set pdn(m9_pitch) 21.6
 set pdn(m9_offset) 4.0
 set pdn(cut_pitch_m6_m7) {0.078 0.078}
 set pdn(cut_pitch_m8_m9) {0.114 0.114}
+set pdn(fifo_macro) fakeregfile_64x64
+set pdn(fifo_m5) {0.12 0.42 1.08 0.6}
+set pdn(fifo_m6) {0.288 1.062 2.7 0.6}
+set pdn(fifo_m7) {0.544 1.616 4.32 0.6}
+set pdn(fifo_m8) {1.6 1.1 5.4 0.6}
 set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
@@ -133,7 +138,7 @@ set cts(clock_flavour) SL
 set cts(wire_layer) M6
 set cts(buffers) {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
-set cts(macro_advance) 30
+set cts(macro_advance) 20
 set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
 set cts(macro_buffer_offset) 1.5
 set cts(macro_buffer_delay) 25
@@ -147,7 +152,10 @@ set cts(skew_limit) 80
 set cts(insertion_limit) 350
 set cts(reference_clock) clk_core
 set cts(balance_buffer) BUFx4f_ASAP7_75t_SL
-set cts(balance_tolerance) 10
+set cts(balance_clocks) {clk_cfg}
+set cts(balance_tolerance) 3
+set cts(mux_scan_pin) B1
+set cts(leaf_distance) 10
 set cts(balance_limit) 24
 
 # routing
