@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 load_stage 4_place.odb
+source [file dirname [info script]]/clock_balance.tcl
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
@@ -50,6 +51,39 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_enable -apply_ndr none
+
+# Move each leaf buffer to the middle of its sinks. The builder leaves the
+# last buffers of the small gated trees at their branch points, up to 56 um
+# from their bank, and the long leaf wire slowed the edge at the bank's
+# clock pins to 79 ps at TT.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set xs {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$output getAvgXY] found bx by
+    if {abs($bx - $x) + abs($by - $y) < $cts(leaf_distance) * $dbu} continue
+    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+    incr moved
+}
+puts "cts: $moved leaf buffers moved to the middle of their sinks"
 
 # Move the first buffers of each tree beside the pin that drives them. The
 # builder puts a root at the middle of its sinks, and the mux or the scan_clk
@@ -117,70 +151,19 @@ proc tree_outputs {net} {
     return $outputs
 }
 
-# Latest arrival of a clock's rising edge at a pin, in ps
-proc clock_arrival {pin clock} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![string match "* $clock ^ (clock prop*" [$path tag]]} continue
-        set arrival [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    $paths finish
-    return $latest
-}
-
-# Mean register arrival of a domain at SS
-# The registers of each domain are found on the first call and kept, since
-# the balance buffers below change no register's domain.
-proc mean_arrival {domain} {
-    global domain_pins
-    if {![info exists domain_pins($domain)]} {
-        set domain_pins($domain) {}
-        foreach pin [all_registers -clock_pins] {
-            if {[clock_arrival $pin $domain] ne ""} {
-                lappend domain_pins($domain) $pin
-            }
-        }
-    }
-    set total 0.0
-    foreach pin $domain_pins($domain) {
-        set total [expr {$total + [clock_arrival $pin $domain]}]
-    }
-    return [expr {$total / max(1, [llength $domain_pins($domain)])}]
-}
-
-# Delay each earlier tree at its mux to the reference tree's mean arrival,
-# because in shift mode scan_clk drives all three and paths cross between them.
+# Delay clk_cfg's tree at its mux to clk_core's mean arrival, because the
+# two clocks keep a fixed phase and paths cross between them. clk_dec is
+# asynchronous in functional mode, and shift mode is balanced below on the
+# scan_clk branches alone.
 set reference [mean_arrival $cts(reference_clock)]
-set balance_master [[ord::get_db] findMaster $cts(balance_buffer)]
-foreach {domain mux} $floorplan(clock_muxes) {
+foreach domain $cts(balance_clocks) {
+    set mux [dict get $floorplan(clock_muxes) $domain]
     set mux_output [[$block findInst $mux.u_select] findITerm Y]
-    lassign [[$mux_output getInst] getLocation] x y
-    set count 0
-    while {$reference - [mean_arrival $domain] > $cts(balance_tolerance) && $count < $cts(balance_limit)} {
-        set name ${domain}_balance_$count
-        set tree_net [$mux_output getNet]
-        set net [odb::dbNet_create $block ${name}_input]
-        $net setSigType CLOCK
-        $mux_output disconnect
-        $mux_output connect $net
-        set buffer [odb::dbInst_create $block $balance_master $name]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $tree_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        estimate_parasitics -placement
-        incr count
-    }
+    set count [balance_pin $mux_output $domain $domain $reference ${domain}_balance placement]
     puts [format "cts: %s mean arrival %.1f ps after %d balance buffers, %s at %.1f ps" $domain [mean_arrival $domain] \
         $count $cts(reference_clock) $reference]
 }
+balance_scan_branches placement cts
 
 # Drive each macro clock pin from a buffer of its own beside the pin, fed
 # from the tree output that brings the pin nearest the set advance before
@@ -188,7 +171,6 @@ foreach {domain mux} $floorplan(clock_muxes) {
 # macro inputs. A pin's 25 fF on a shared leaf net would delay the registers
 # there, and its wire from the band would delay the pin. The candidates are
 # ranked by arrival and distance, and the few best are timed in place.
-set dbu [$block getDbUnitsPerMicron]
 foreach domain [dict keys $roots] {
     set mean($domain) [mean_arrival $domain]
     set outputs($domain) [tree_outputs [dict get $roots $domain]]

@@ -27,6 +27,11 @@ extract_routed 6_3_eco_before
 report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators
 
+# Balance the scan_clk branches again on the extracted wires, since routing
+# moved the trees' mean arrivals by up to 28 ps from the placement estimate
+source [file dirname [info script]]/clock_balance.tcl
+balance_scan_branches extracted eco
+
 # Repair slew, setup at SS and hold at every corner on the extracted wires
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100

@@ -89,7 +89,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.key
 	@mv $(BUILD)/stitched/4_place.odb $(BUILD)/
 
 # clock trees
-CTS_INPUTS := flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_place.odb
+CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/load.tcl $(FLOW_SDC) $(BUILD)/4_place.odb
 $(STAMPS)/cts.key: $(BUILD)/4_place.odb FORCE
 	$(call stage_key,floorplan place cts,$(CTS_INPUTS))
 $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.key
