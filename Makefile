@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-THREADS ?= 4
+THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/datr
 

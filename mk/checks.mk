@@ -7,7 +7,7 @@ CHAIN_LIST ?= $(dir $(ODB))scan_chains.txt
 CHECK_JOBS ?= 3
 CHECK_ENV := DATR_ODB=$(ODB) DATR_SPEF=$(SPEF) DATR_ESTIMATE=$(ESTIMATE) DATR_JOBS=$(CHECK_JOBS) DATR_THREADS=$(THREADS)
 
-.PHONY: hold-report cell-report clock-report own-checks
+.PHONY: hold-report cell-report clock-report timing-report own-checks
 
 # Without a SPEF the reports stop, unless ESTIMATE=1 asks for placement
 # parasitics, which serve development only.
@@ -25,10 +25,15 @@ clock-report: $(ODB) $(SPEF)
 	$(CHECK_ENV) $(if $(SKEW_LIMIT),DATR_SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(INSERTION_LIMIT),DATR_INSERTION_LIMIT=$(INSERTION_LIMIT)) \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
+# Worst setup and hold slack per path group, one corner and mode a session
+timing-report: $(ODB) $(SPEF)
+	@mkdir -p $(LOGS)
+	$(CHECK_ENV) $(OPENROAD) scripts/timing_report.tcl 2>&1 | tee $(LOGS)/timing_report.log
+
 # Run every report, even after a failure, and fail at the end
 own-checks:
 	@failed=""; \
-	for target in hold-report cell-report clock-report; do \
+	for target in hold-report cell-report clock-report timing-report; do \
 	    echo "own-checks: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
