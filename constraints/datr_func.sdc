@@ -62,9 +62,9 @@ set_input_delay {*}$cfg_reference -min 0 [get_ports cfg_* -filter "direction == 
 set_output_delay {*}$cfg_reference -max 1020 [get_ports cfg_* -filter "direction == output"]
 set_output_delay {*}$cfg_reference -min 0 [get_ports cfg_* -filter "direction == output"]
 
-# Give the scan inputs a clock, since the tester holds them in this mode and
-# they reach only SI pins, whose checks are disabled above.
-set_input_delay {*}$core_reference -max 0 [get_ports scan_in*]
+# Give the scan inputs a clock and a nominal 100 ps budget. The tester holds
+# them in this mode, and they reach only SI pins, whose checks are disabled above.
+set_input_delay {*}$core_reference -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 
 # asynchronous resets

@@ -80,8 +80,9 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# scan inputs in func mode reach only SI pins, whose checks are disabled
+# scan inputs in func mode reach only SI pins, whose checks are disabled, and
+# carry a nominal budget
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
