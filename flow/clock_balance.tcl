@@ -1,8 +1,11 @@
 # DATR clock tree balancing
 
-# Latest arrival of a clock's rising edge at a pin, in ps
-proc clock_arrival {pin clock} {
-    sta::worst_slack_cmd max
+# Latest arrival of a clock's rising edge at a pin, in ps. Arrivals are
+# brought up to date first unless the caller just did so.
+proc clock_arrival {pin clock {update 1}} {
+    if {$update} {
+        sta::worst_slack_cmd max
+    }
     set vertex [lindex [$pin vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
@@ -26,17 +29,18 @@ proc mean_arrival {domain {clock ""}} {
     if {$clock eq ""} {
         set clock $domain
     }
+    sta::worst_slack_cmd max
     if {![info exists domain_pins($domain)]} {
         set domain_pins($domain) {}
         foreach pin [all_registers -clock_pins] {
-            if {[clock_arrival $pin $domain] ne ""} {
+            if {[clock_arrival $pin $domain 0] ne ""} {
                 lappend domain_pins($domain) $pin
             }
         }
     }
     set total 0.0
     foreach pin $domain_pins($domain) {
-        set total [expr {$total + [clock_arrival $pin $clock]}]
+        set total [expr {$total + [clock_arrival $pin $clock 0]}]
     }
     return [expr {$total / max(1, [llength $domain_pins($domain)])}]
 }
