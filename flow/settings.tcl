@@ -185,3 +185,14 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0
 set eco(hold_margin) 5
+
+# hand-off views
+set handoff(port_domains) {
+    clk_* clock
+    scan_clk clock
+    fe_* clk_core
+    dec_* clk_dec
+    cfg_* clk_cfg
+    rst_* asynchronous
+    scan_* scan_clk
+}

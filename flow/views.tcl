@@ -137,18 +137,28 @@ switch $view {
             }
             set direction [string tolower [$bterm getIoType]]
             set layer [[$box getTechLayer] getName]
-            lappend rows [list $order $position $edge $name $direction $layer]
+            set domain ""
+            foreach {pattern clock} $handoff(port_domains) {
+                if {[string match $pattern $name]} {
+                    set domain $clock
+                    break
+                }
+            }
+            if {$domain eq ""} {
+                error "views: $name matches no clock domain in the settings"
+            }
+            lappend rows [list $order $position $edge $name $direction $layer $domain]
         }
 
         # Write them edge by edge, west to east and south to north
         set file [open $views/datr_pins.csv w]
-        puts $file "edge,index,port,direction,layer,position_um"
+        puts $file "edge,index,port,direction,layer,position_um,clock_domain"
         set counts [dict create]
         foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
-            lassign $row order position edge name direction layer
+            lassign $row order position edge name direction layer domain
             dict incr counts $edge
-            puts $file [format "%s,%d,%s,%s,%s,%.3f" $edge [dict get $counts $edge] $name $direction $layer \
-                [expr {$position / $dbu}]]
+            puts $file [format "%s,%d,%s,%s,%s,%.3f,%s" $edge [dict get $counts $edge] $name $direction $layer \
+                [expr {$position / $dbu}] $domain]
         }
         close $file
         puts "views: wrote $views/datr_pins.csv, [llength $rows] ports ($counts)"

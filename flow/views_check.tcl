@@ -310,7 +310,7 @@ switch $check {
 
         # Read every row and hold it to its edge and order
         set rows [split [string trim [read_text $file]] \n]
-        if {[lindex $rows 0] ne "edge,index,port,direction,layer,position_um"} {
+        if {[lindex $rows 0] ne "edge,index,port,direction,layer,position_um,clock_domain"} {
             fail "header is [lindex $rows 0]"
         }
         set found [dict create]
@@ -319,12 +319,12 @@ switch $check {
         foreach row [lrange $rows 1 end] {
             incr line
             set fields [split $row ,]
-            if {[llength $fields] != 6} {
+            if {[llength $fields] != 7} {
                 fail "line $line has [llength $fields] fields: $row"
                 continue
             }
-            lassign $fields edge index port direction layer position
-            if {$edge ni {north east south west} || ![string is integer -strict $index]
+            lassign $fields edge index port direction layer position domain
+            if {$edge ni {north east south west} || ![string is integer -strict $index] || $domain eq ""
                 || ![string is double -strict $position] || ![regexp $signal_layers $layer]} {
                 fail "line $line is not understood: $row"
                 continue

@@ -28,7 +28,7 @@ $(BUILD)/final.spef: $(STAMPS)/extract.key flow/views_check.tcl
 # views of the layout alone
 VIEW_LAYOUT_INPUTS := flow/views.tcl flow/views_check.tcl flow/load.tcl $(BUILD)/final.odb
 $(STAMPS)/views_layout.key: $(BUILD)/final.odb FORCE
-	$(call stage_key,floorplan,$(VIEW_LAYOUT_INPUTS))
+	$(call stage_key,floorplan handoff,$(VIEW_LAYOUT_INPUTS))
 
 $(VIEWS)/datr.lef: $(STAMPS)/views_layout.key
 	$(call run_stage,7_view_lef,DATR_VIEW=abstract $(VIEW_RUN))
