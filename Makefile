@@ -12,6 +12,6 @@ BUILD ?= build/datr
 help:
 	@echo "flow:    make synth | floorplan | pdn | global-place | stitch | place | cts | route | eco | finish | gds   (THREADS=$(THREADS), BUILD=$(BUILD))"
 	@echo "views:   make extract | views"
-	@echo "checks:  make ci | signoff | own-checks | hold-report | cell-report | clock-report | scan-shift | xcheck | check-floorplan"
+	@echo "checks:  make ci | signoff | own-checks | hold-report | cell-report | clock-report | timing-report | scan-shift | xcheck | xcheck-netlist | workload-netlist | check-floorplan"
 
 -include mk/*.mk

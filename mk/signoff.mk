@@ -8,7 +8,7 @@
 signoff:
 	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the layout or its views could not be built"; exit 1; }
 	@failed=""; \
-	for target in signoff-run own-checks scan-shift xcheck check-floorplan-final; do \
+	for target in signoff-run own-checks scan-shift xcheck xcheck-netlist workload-netlist check-floorplan-final; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -22,9 +22,14 @@ KIT_FILES = [
     "empty.v",
 ]
 MACRO_FILES = ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"]
-BENCH = "tb/scan_shift_tb.sv"
-XCHECK_BENCH = "tb/xcheck_tb.sv"
-XCHECK_CASES = ["tests/cases/tiny_cfg.hex", "tests/cases/tiny_fe.hex", "tests/cases/tiny_soft.hex", "tests/cases/tiny_out.hex"]
+BENCHES = {"shift": "tb/scan_shift_tb.sv", "xcheck": "tb/xcheck_tb.sv", "workload": "tb/datr_tb.sv"}
+TOPS = {"shift": "scan_shift_tb", "xcheck": "xcheck_tb", "workload": "datr_tb"}
+PREFIXES = {"shift": "scan_shift", "xcheck": "xcheck_netlist", "workload": "workload_netlist"}
+TIME_LIMITS = {"shift": 600, "xcheck": 600, "workload": 3600}
+BREAKS = {"shift": ["swap", "cut"], "xcheck": ["reset"], "workload": ["count"]}
+CASES = {"xcheck": "tiny", "workload": "workload"}
+FULL_LENGTH = 36864
+FILL_CYCLES = 184
 CELL_DIR = Path("tb/cells")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 
@@ -34,13 +39,16 @@ KNOWN_NOTES = [
 ]
 
 
+prefix = PREFIXES["shift"]
+
+
 def note(text):
-    print(f"scan_shift: {text}", flush=True)
+    print(f"{prefix}: {text}", flush=True)
 
 
 def fail(text):
-    print(f"scan_shift: {text}", flush=True)
-    print("scan_shift: FAIL", flush=True)
+    print(f"{prefix}: {text}", flush=True)
+    print(f"{prefix}: FAIL", flush=True)
     sys.exit(1)
 
 
@@ -159,8 +167,8 @@ def reaches_scan_en(net, drivers):
     return False
 
 
-# Follow each scan_out back through buffers, inverters, lockup latches and flops to its scan_in
-def trace_chains(instances, aliases, models):
+# Map every net to the instance and output pin that drive it
+def find_drivers(instances, models):
     drivers = {}
     for instance in instances:
         model = model_name(instance["master"], models)
@@ -169,6 +177,11 @@ def trace_chains(instances, aliases, models):
                 if net in drivers:
                     fail(f"net {net} has two drivers")
                 drivers[net] = (instance, pin)
+    return drivers
+
+
+# Follow each scan_out back through buffers, inverters, lockup latches and flops to its scan_in
+def trace_chains(instances, aliases, drivers):
     chains = []
     for index in range(CHAINS):
         net = f"scan_out[{index}]"
@@ -272,7 +285,7 @@ def rename_clashes(text, instances):
 
 
 # Make a broken copy of the netlist to show that the bench catches it
-def break_netlist(text, chains, mode):
+def break_chain(text, chains, mode):
     chain = chains[5]["flops"]
     if mode == "swap":
         first, second = chain[100], chain[250]
@@ -293,9 +306,144 @@ def break_netlist(text, chains, mode):
     return edits
 
 
+# Find one scan flop by the register that it holds
+def find_flop(instances, name):
+    found = [instance for instance in instances
+             if instance["name"].startswith(name + "$") and FLAVOUR.sub("", instance["master"]).startswith("SDFH")]
+    if len(found) != 1:
+        fail(f"found {len(found)} flops named {name} in the netlist")
+    return found[0]
+
+
+# Reconnect the D pin of one flop
+def connect_d(text, instance, net):
+    statement = text[instance["start"]:instance["end"]]
+    changed, count = re.subn(r"\.D\((?:\\\S+ |[^)]*)\)", lambda _: f".D({net})", statement)
+    if count != 1:
+        fail(f"cannot find the D pin of {instance['name']}")
+    return instance["start"], instance["end"], changed
+
+
+# Tie the first stage of the clk_dec reset synchronizer to the released level of rst_dec_n,
+# so that no clk_dec register is ever reset
+def break_reset(text, instances, aliases, drivers):
+    flop = find_flop(instances, "u_rst_dec_sync.stage0")
+    net = flop["pins"].get("D", "")
+    inversions = 0
+    for _ in range(64):
+        net = aliases.get(net, net)
+        if net == "rst_dec_n" or net not in drivers:
+            break
+        instance, pin = drivers[net]
+        kind = FLAVOUR.sub("", instance["master"])
+        if pin != "Y" or not kind.startswith(("BUF", "HB", "INV")):
+            break
+        inversions += kind.startswith("INV")
+        net = instance["pins"].get("A", "")
+    if net != "rst_dec_n":
+        fail(f"the D pin of {flop['name']} does not reach rst_dec_n through buffers")
+    level = "1'b0" if inversions % 2 else "1'b1"
+    note(f"breaking the clk_dec reset: D of {flop['name']} tied to {level}, the level of rst_dec_n released")
+    return [connect_d(text, flop, level)]
+
+
+# Wire bit 13 of the recorded pass length to the input of bit 12, so that a pass of
+# 4,096 to 8,191 cycles reads 8,192 cycles too long
+def break_count(text, instances):
+    low = find_flop(instances, "u_ctrl.status_pass_cycles[12]")
+    high = find_flop(instances, "u_ctrl.status_pass_cycles[13]")
+    net = low["pins"].get("D", "")
+    connection = f"\\{net} " if re.search(r"[^\w\[\]]", net) else net
+    note(f"breaking PASS_CYCLES: D of {high['name']} joined to net {net}, the D of {low['name']}")
+    return [connect_d(text, high, connection)]
+
+
+# Copy the bench with the constructs that Icarus lacks rewritten. Each inside list
+# and each case on a string becomes a chain of equalities, since Icarus compares a
+# string with a case item as a vector and reports a VVP ERROR. next_random, whose
+# inout argument Icarus refuses, becomes one function for each generator state.
+def icarus_bench(source, target):
+    text = source.read_text()
+    text, insides = re.subn(r"\b(\w+)\s+inside\s*\{([^{}]*)\}",
+                            lambda match: "(" + " || ".join(f"{match.group(1)} == {item.strip()}"
+                                                            for item in match.group(2).split(",")) + ")", text)
+    states = sorted(set(re.findall(r"\bnext_random\((\w+)\)", text)))
+    function = re.search(r"^([ \t]*)function automatic int unsigned next_random\(inout int unsigned state\);\n"
+                         r"(.*?)^[ \t]*endfunction\n", text, re.S | re.M)
+    calls = 0
+    if function:
+        indent, body = function.group(1), function.group(2)
+        copies = "".join(f"{indent}function automatic int unsigned next_random_{state}();\n"
+                         + re.sub(r"\bstate\b", state, body) + f"{indent}endfunction\n" for state in states)
+        text = text[:function.start()] + copies + text[function.end():]
+        text, calls = re.subn(r"\bnext_random\((\w+)\)", r"next_random_\1()", text)
+    if re.search(r"\bnext_random\s*\(", text):
+        fail(f"a call of next_random in {source} was not rewritten for Icarus")
+    strings = set(re.findall(r"^[ \t]*string\s+(\w+)\s*;", text, re.M))
+    cases = 0
+    for match in reversed(list(re.finditer(r"^([ \t]*)case \((\w+)\)\n(.*?)^[ \t]*endcase\n", text, re.S | re.M))):
+        indent, name, body = match.groups()
+        if name not in strings:
+            continue
+        items = re.findall(r"^[ \t]*(\"[^\"]*\"|default)\s*:\s*(.*;)[ \t]*$", body, re.M)
+        if len(items) != len(body.strip().splitlines()):
+            fail(f"cannot rewrite the case on the string {name} in {source} for Icarus")
+        branches = [f"if ({name} == {label}) {statement}" for label, statement in items if label != "default"]
+        branches += [statement for label, statement in items if label == "default"]
+        text = text[:match.start()] + indent + f"\n{indent}else ".join(branches) + "\n" + text[match.end():]
+        cases += 1
+    target.write_text(text)
+    note(f"copied {source} to {target} for Icarus: {insides} inside lists, {cases} cases on strings and "
+         f"{calls} calls of next_random on {len(states)} states rewritten")
+
+
+# Read the workload run: quote its figures and hold the pass length to 36,864/P + 184
+def check_workload(status, lines):
+    figures = {}
+    for line in lines:
+        match = re.fullmatch(r"FIGURE (\w+) (\d+)", line)
+        if match:
+            figures[match.group(1)] = (int(match.group(2)), line)
+            note(f"quoted from the run: {line}")
+
+    # Icarus warns that a case file is shorter than its buffer, which is sized for the longest case
+    expected_lines = re.compile(r"\[[0-9.]+ ns\] |FIGURE \w+ \d+$|\d+ checks passed$|BENCH (PASS|FAIL)\b|"
+                                r"\S+: \$finish called at |WARNING: \S+: \$readmemh\(tests/cases/\w+\.hex\): "
+                                r"Not enough words in the file for the requested range \[0:\d+\]\.$")
+    unknown = [line for line in lines if not expected_lines.match(line)]
+    if unknown:
+        print("\n".join(unknown[:20]))
+        fail("the simulation printed the unexpected lines above")
+    if "lanes" not in figures:
+        fail("the run printed no FIGURE lanes line")
+    lanes = figures["lanes"][0]
+    if not 3 <= lanes <= 5:
+        fail(f"{figures['lanes'][1]}, outside 3 to 5")
+    if "pass_cycles" not in figures:
+        fail("the run printed no FIGURE pass_cycles line")
+    cycles = figures["pass_cycles"][0]
+    limit = f"36864/{lanes} + {FILL_CYCLES} = {FULL_LENGTH / lanes + FILL_CYCLES:.1f}"
+    if cycles * lanes > FULL_LENGTH + FILL_CYCLES * lanes:
+        fail(f"pass_cycles {cycles} is over {limit}")
+    note(f"pass_cycles {cycles} is within {limit}")
+    failures = [line for line in lines if "BENCH FAIL" in line]
+    if failures:
+        fail(f"the bench failed: {failures[0]}")
+    if status != 0:
+        fail(f"vvp failed with exit code {status}")
+    verdicts = [line for line in lines if not re.match(r"\S+: \$finish called at |WARNING: ", line)]
+    if not verdicts or verdicts[-1] != "BENCH PASS":
+        fail("the simulation ended without BENCH PASS")
+    return cycles, limit
+
+
 # Run the bench, printing its lines as they come, and return its exit code and lines
 def simulate(command, log, limit):
     start = time.time()
+
+    # Ask for line buffering, or vvp holds its lines back until the run ends
+    if shutil.which("stdbuf"):
+        command = ["stdbuf", "-oL"] + command
     with open(log, "w") as out:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         watchdog = threading.Timer(limit, process.kill)
@@ -312,25 +460,32 @@ def simulate(command, log, limit):
 
 
 def main():
+    global prefix
     parser = argparse.ArgumentParser(description="Simulate the datr netlist with the kit's cell models")
     parser.add_argument("--odb", default="build/datr/final.odb")
     parser.add_argument("--chains", help="chain list, by default scan_chains.txt beside the database")
     parser.add_argument("--build", default="build/scan-shift")
-    parser.add_argument("--bench", choices=["shift", "xcheck"], default="shift",
-                        help="the scan shift bench, or the four-state bench on the netlist")
-    parser.add_argument("--break", dest="broken", choices=["swap", "cut"],
-                        help="simulate a copy with two SI pins of chain 5 swapped, or one cut")
+    parser.add_argument("--bench", choices=list(BENCHES), default="shift",
+                        help="the scan shift bench, the four-state bench, or the workload run of the top-level bench")
+    parser.add_argument("--break", dest="broken", choices=sorted({mode for modes in BREAKS.values() for mode in modes}),
+                        help="simulate a broken copy: two SI pins of chain 5 swapped or one cut (shift), the clk_dec "
+                             "reset synchronizer tied released (xcheck), or bit 13 of PASS_CYCLES wired to "
+                             "the input of bit 12 (workload)")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--time-limit", type=int, default=600)
+    parser.add_argument("--time-limit", type=int, help="seconds for each tool, 600 by default and 3,600 for the workload")
     options = parser.parse_args()
+    prefix = PREFIXES[options.bench]
+    limit = options.time_limit or TIME_LIMITS[options.bench]
     root = Path(__file__).resolve().parent.parent
     odb = Path(os.path.relpath(os.path.abspath(options.odb), root))
     chain_list = Path(os.path.relpath(os.path.abspath(options.chains), root)) if options.chains else odb.parent / "scan_chains.txt"
     build = Path(os.path.relpath(os.path.abspath(options.build), root))
     os.chdir(root)
     shift = options.bench == "shift"
-    bench = BENCH if shift else XCHECK_BENCH
+    bench = Path(BENCHES[options.bench])
+    top = TOPS[options.bench]
+    started = time.time()
 
     # Check the tools, the kit and the inputs
     for tool in ["openroad", "iverilog", "vvp"]:
@@ -341,24 +496,28 @@ def main():
     kit = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
     cell_files = sorted(CELL_DIR.glob("*.v")) if CELL_DIR.is_dir() else []
     model_files = cell_files + [kit / name for name in KIT_FILES]
-    inputs = [odb, Path(bench)] + [Path(name) for name in MACRO_FILES] + model_files
-    inputs += [chain_list] if shift else [Path(name) for name in XCHECK_CASES]
+    inputs = [odb, bench] + [Path(name) for name in MACRO_FILES] + model_files
+    if shift:
+        inputs.append(chain_list)
+    else:
+        inputs += [Path(f"tests/cases/{CASES[options.bench]}_{part}.hex") for part in ["cfg", "fe", "soft", "out"]]
     for path in inputs:
         if not path.is_file():
             fail(f"missing {path}")
-    if options.broken and not shift:
-        fail("--break applies to the shift bench only")
+    if options.broken and options.broken not in BREAKS[options.bench]:
+        fail(f"--break {options.broken} does not apply to the {options.bench} bench")
     build.mkdir(parents=True, exist_ok=True)
 
     # Write and read the netlist
-    netlist = write_netlist(odb, build, options.time_limit)
+    netlist = write_netlist(odb, build, limit)
     models = read_models(model_files + [Path(name) for name in MACRO_FILES])
     text, instances, aliases = read_netlist(netlist)
     note(f"read {len(instances)} instances from {netlist}")
+    drivers = find_drivers(instances, models)
 
     # Trace the chains and hold them against the list
     if shift:
-        chains = trace_chains(instances, aliases, models)
+        chains = trace_chains(instances, aliases, drivers)
         check_list(chain_list, chains)
         for index, chain in enumerate(chains):
             note(f"chain {index:2d} traced: {len(chain['flops'])} flops, {chain['latches']} lockup latches, "
@@ -381,8 +540,14 @@ def main():
     if edits:
         note(f"{len(edits)} instances share their name with a net and are renamed in the simulated copy, "
              f"for example {text[edits[0][0]:edits[0][1]].split()[1]}")
-    if options.broken:
-        edits += break_netlist(text, chains, options.broken)
+
+    # Break a copy on request
+    if options.broken in ["swap", "cut"]:
+        edits += break_chain(text, chains, options.broken)
+    elif options.broken == "reset":
+        edits += break_reset(text, instances, aliases, drivers)
+    elif options.broken == "count":
+        edits += break_count(text, instances)
     text = apply_edits(text, edits)
     if renamed:
         pattern = re.compile(r"^(\s*)(" + "|".join(map(re.escape, sorted(renamed, key=len, reverse=True))) + r")(\s)",
@@ -392,11 +557,14 @@ def main():
     simulated.write_text(text)
 
     # Compile
-    top = "scan_shift_tb" if shift else "xcheck_tb"
-    sources = [str(simulated)] + MACRO_FILES + [str(path) for path in model_files] + [bench]
+    if options.bench == "workload":
+        copy = build / "datr_tb_icarus.sv"
+        icarus_bench(bench, copy)
+        bench = copy
+    sources = [str(simulated)] + MACRO_FILES + [str(path) for path in model_files] + [str(bench)]
     note(f"compiling {len(sources)} files with Icarus")
     status, seconds = run(["iverilog", "-g2012", "-s", top, "-o", str(build / f"{top}.vvp")] + sources,
-                          build / "compile.log", options.time_limit)
+                          build / "compile.log", limit)
     lines = (build / "compile.log").read_text().splitlines()
     unknown = [line for line in lines if not any(known.search(line) for known in KNOWN_NOTES)]
     if unknown:
@@ -406,10 +574,20 @@ def main():
         fail(f"iverilog failed with exit code {status}")
     note(f"compiled in {seconds:.1f} s, {len(lines)} known notes")
 
+    # Run the workload and hold its pass to the limit
+    if options.bench == "workload":
+        note(f"running +test=workload +seed={options.seed} on the netlist, log in {build / 'run.log'}")
+        status, lines = simulate(["vvp", "-n", str(build / f"{top}.vvp"), "+test=workload", f"+seed={options.seed}"],
+                                 build / "run.log", limit)
+        cycles, target = check_workload(status, lines)
+        note(f"PASS, pass_cycles {cycles} on the netlist of {odb}, within {target}, "
+             f"{time.time() - started:.0f} s in all")
+        return
+
     # Run the four-state bench and read every line
     if not shift:
         note("running the four-state simulation on the netlist")
-        status, lines = simulate(["vvp", "-n", str(build / f"{top}.vvp")], build / "run.log", options.time_limit)
+        status, lines = simulate(["vvp", "-n", str(build / f"{top}.vvp")], build / "run.log", limit)
         unknown = [line for line in lines if not re.match(r"\[[0-9.]+ ns\] |XCHECK (PASS|FAIL)|\S+: \$finish called at ",
                                                           line)]
         if unknown:
@@ -430,7 +608,7 @@ def main():
                                 for index, chain in enumerate(chains)))
     note("running the shift")
     status, lines = simulate(["vvp", "-n", str(build / f"{top}.vvp"), f"+chains={expected}",
-                              f"+margin={options.margin}", f"+seed={options.seed}"], build / "run.log", options.time_limit)
+                              f"+margin={options.margin}", f"+seed={options.seed}"], build / "run.log", limit)
 
     # Read every line of the run
     expected_lines = re.compile(r"\[[0-9.]+ ns\] (scan_shift: |SCAN SHIFT FAIL )|SCAN SHIFT PASS$|"
