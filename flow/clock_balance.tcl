@@ -124,3 +124,144 @@ proc balance_scan_branches {parasitics stage} {
             $stage $domain [mean_arrival $domain $cts(scan_clock)] $count [dict get $means $domain] $reference]
     }
 }
+
+# Clock pins of the registers and gates that a clock net feeds, through
+# buffers and clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                set output [$inst findITerm [expr {[regexp {^BUF} $master] ? "Y" : "GCLK"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Move each leaf buffer whose sinks see a slow clock edge, at the slowest
+# corner loaded, to the middle of its sinks, and return their number
+proc relocate_slow_leaves {limit} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK"} continue
+        set xs {}
+        set ys {}
+        set slowest 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+                set xs {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+            set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+        }
+        if {![llength $xs] || $slowest <= $limit} continue
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+        puts [format "clock: %s moved to the middle of its %d sinks, slew %.1f ps" [$inst getName] [llength $xs] $slowest]
+        incr moved
+    }
+    return $moved
+}
+
+# Arrival of a clock through a buffer or gate, from input to output, in ps
+proc cell_delay {inst input output clock} {
+    set from [clock_arrival [get_pins [$inst getName]/$input] $clock 0]
+    set to [clock_arrival [get_pins [$inst getName]/$output] $clock 0]
+    return [expr {$from eq "" || $to eq "" ? "" : $to - $from}]
+}
+
+# Take out the builder's delay buffers ahead of branches whose registers are
+# later than the domain's mean by more than the limit, latest first, as long
+# as the branch stays no earlier than the mean. Returns their number.
+proc trim_late_branches {domain limit count_limit} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {$removed < $count_limit} {
+        set mean [mean_arrival $domain]
+        set best ""
+        set best_late $limit
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} continue
+            set sinks [tree_sinks [[$inst findITerm Y] getNet]]
+            set total 0.0
+            set count 0
+            foreach pin $sinks {
+                set arrival [clock_arrival $pin $domain 0]
+                if {$arrival eq ""} continue
+                set total [expr {$total + $arrival}]
+                incr count
+            }
+            if {!$count} continue
+            set late [expr {$total / $count - $mean}]
+            set delay [cell_delay $inst A Y $domain]
+            if {$delay eq "" || $late <= $best_late || $late - $delay < -$limit / 2.0} continue
+            set best $inst
+            set best_late $late
+        }
+        if {$best eq ""} break
+        set input [[$best findITerm A] getNet]
+        set output [[$best findITerm Y] getNet]
+        set name [$best getName]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $best} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $best
+        odb::dbNet_destroy $output
+        puts [format "clock: %s taken out, its branch was %.1f ps after the %s mean" $name $best_late $domain]
+        incr removed
+    }
+    return $removed
+}
+
+# Delay each clock gate whose registers are earlier than the domain's mean
+# by more than the limit, with buffers at its clock pin. Returns their number.
+proc delay_early_gates {domain limit parasitics} {
+    global domain_pins
+    set block [ord::get_db_block]
+    set mean [mean_arrival $domain]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[clock_arrival [get_pins [$inst getName]/CLK] $domain 0] eq ""} continue
+        set key gate:[$inst getName]
+        set domain_pins($key) {}
+        foreach pin [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            if {[clock_arrival $pin $domain 0] ne ""} {
+                lappend domain_pins($key) $pin
+            }
+        }
+        if {![llength $domain_pins($key)] || $mean - [mean_arrival $key $domain] <= $limit} continue
+        set before [mean_arrival $key $domain]
+        set count [balance_pin $clock_pin $key $domain $mean [string map {. _} [$inst getName]]_delay $parasitics]
+        puts [format "clock: %s delayed by %d buffers, its registers from %.1f to %.1f ps, %s mean %.1f ps" \
+            [$inst getName] $count $before [mean_arrival $key $domain] $domain $mean]
+        incr added $count
+    }
+    return $added
+}

@@ -52,10 +52,12 @@ set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_lay
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_enable -apply_ndr none
 
-# Move each leaf buffer to the middle of its sinks. The builder leaves the
-# last buffers of the small gated trees at their branch points, up to 56 um
-# from their bank, and the long leaf wire slowed the edge at the bank's
-# clock pins to 79 ps at TT.
+# Move each leaf buffer that stands far from its sinks to their middle. The
+# builder leaves the last buffers of some small gated trees at their branch
+# points, up to 58 um from their bank, and the long leaf wire slowed the edge
+# at the bank's clock pins to 79 ps at TT. Moving every leaf more than 10 um
+# out made some gated trees 20 ps later and took clk_core skew from 68 to
+# 108 ps, so only the far ones move.
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {

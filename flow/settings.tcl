@@ -155,7 +155,7 @@ set cts(balance_buffer) BUFx4f_ASAP7_75t_SL
 set cts(balance_clocks) {clk_cfg}
 set cts(balance_tolerance) 3
 set cts(mux_scan_pin) B1
-set cts(leaf_distance) 10
+set cts(leaf_distance) 30
 set cts(balance_limit) 24
 
 # routing
@@ -185,6 +185,9 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0
 set eco(hold_margin) 5
+set eco(leaf_slew_limit) 50
+set eco(branch_limit) 25
+set eco(trim_limit) 6
 
 # hand-off views
 set handoff(port_domains) {
