@@ -38,7 +38,7 @@ them first when their inputs have changed.
      - the committed constraints of each mode, with the reason for every exception
      - copies of ``constraints/``
    * - ``datr_pins.csv``
-     - every signal port with its edge, layer and place along the edge
+     - every signal port with its edge, layer, place along the edge and clock domain
      - read from the database
 
 Every view except the two copies of committed files is written from the
@@ -90,7 +90,7 @@ default) is stopped and fails as well. The checks are these.
        at SS, TT and FF, and from every input and to every output at SS
    * - pin table
      - every port of ``datr.v`` listed exactly once, on a known edge and a
-       signal layer, in order along each edge
+       signal layer, in order along each edge, with a clock domain
    * - GDS
      - every record readable up to ``ENDLIB``, a structure ``datr``, and a
        text label for every signal port
@@ -199,6 +199,9 @@ to east, and along the east and west edges from south to north.
      - metal layer of the pin
    * - ``position_um``
      - centre of the pin along the edge, from the die's south-west corner
+   * - ``clock_domain``
+     - clock that times the port in func mode, ``clock`` for a clock pin,
+       ``asynchronous`` for a reset
 
 ``VDD`` and ``VSS`` are not in the table, since they are straps across the
 block rather than edge pins.
