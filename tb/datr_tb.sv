@@ -43,6 +43,7 @@ module datr_tb;
   localparam logic [1:0] SLVERR = 2'b10;
 
   localparam int FULL_LENGTH  = 36864;
+  localparam int PASS_FILL_CYCLES = 22;
   localparam int NOMINAL_STEP = 73728;
   localparam real RESET_MIN_NS = 16.0;
 
@@ -1393,12 +1394,22 @@ module datr_tb;
     logic [31:0] cycles;
     longint      low;
     longint      high;
+    int          groups;
+    int          exact;
     read_register(ADDR_PASS_CYCLES, cycles);
     low = last_present - b_cycle - 18;
     high = last_present - write_cycle + 1;
     check(cycles[31:20] == 0 && longint'(cycles) >= low && longint'(cycles) <= high,
           $sformatf("%s: PASS_CYCLES %0d agrees with the port count of %0d cycles from START to the last beat (allowed %0d to %0d)",
                     text, cycles, last_present - write_cycle, low, high));
+
+    // Compare with the exact length of a pass without stalls. A last group that completes one beat and starts
+    // another needs a second FIFO write, one cycle later.
+    groups = (case_length + lanes - 1) / lanes;
+    exact = groups + PASS_FILL_CYCLES;
+    if (8 * ((lanes * (groups - 1)) / 8 + 1) < case_length) exact++;
+    check(longint'(cycles) == longint'(exact),
+          $sformatf("%s: PASS_CYCLES %0d is exactly %0d for L = %0d (G = %0d)", text, cycles, exact, case_length, groups));
   endtask
 
   task automatic do_run_pass(input string text, input int mode, input int state_after = FROZEN, input bit disturb = 1'b0);
@@ -2077,6 +2088,10 @@ module datr_tb;
       freeze_sector();
       load_soft({case_name, " soft load"});
       run_pass({case_name, " pass"}, READY_RANDOM);
+
+      // Repeat the pass with the decoder always ready, so that PASS_CYCLES is checked at this length
+      load_soft({case_name, " second soft load"});
+      run_pass({case_name, " pass with ready always high"}, READY_ALWAYS);
       release_sector();
     end
     fe_gaps = 1'b0;
