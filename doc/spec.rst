@@ -60,6 +60,154 @@ The number of lanes ``P`` is the top-level parameter ``LANES``. It is set once
 from the first synthesis, between 3 and 5, so that the placed design comes
 nearest 48,000 instances, and the bench never overrides it.
 
+Planned size
+------------
+
+The planned size of the block is about 39,400 standard cells at P = 5. It
+replaces the estimate of 48,000 instances that was made before the first
+synthesis. The routed layout of the run record "First routed layout under the
+full sign-off run" has 39,380 standard cells (taps, fill and decap aside) and
+the eight macros, from 36,391 standard cells at synthesis. The design is not
+padded, and no function is cut, to reach the earlier figure.
+
+Two things keep the block below the estimate. P = 5 is the top of the allowed
+range, and a lane costs about 4,565 synthesized cells (36,391 at P = 5 against
+31,826 at P = 4), so 48,000 would take nearly two lanes more. The flow also adds
+far fewer cells after synthesis than the estimate allowed for. Each scan
+flip-flop replaces a flip-flop one for one, because it contains its own scan
+multiplexer, and placement and its repair remove nearly all of the 2,882
+buffers that synthesis inserts. The net growth from synthesis to the routed
+layout is 2,989 cells (8.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+   * - synthesized netlist
+     - 36,391
+   * - synthesis buffers and ties removed by placement and repair
+     - -2,865
+   * - buffers of placement, port buffering and post-route repair
+     - +2,392
+   * - hold buffers
+     - +2,076
+   * - clock-tree buffers and inverters
+     - +1,192
+   * - tie cells split out at constant pins, mostly of the macros
+     - +160
+   * - scan port buffers, scan-out gates and lockup latches
+     - +34
+   * - routed layout
+     - 39,380
+
+The stored data of the block is held in macros. The sector's 41,472 samples and
+36,864 soft values are in the six 256x256 macros, and both FIFOs in the 64x64
+macros, so the 5,889 flip-flops hold word registers, windows, pipeline stages,
+pointers and settings. The table below splits the synthesized netlist by unit.
+Flip-flops, clock gates and wrapper cells are counted by their instance names,
+and every other cell by the unit whose registers or output ports it feeds. The
+cells that feed more than one unit are counted as shared. The P = 4 column
+comes from a synthesis of the same RTL with ``LANES`` set to 4 on the Yosys
+command line. The last column is each unit synthesized with its hierarchy kept,
+so that no constant or repeated register is removed across a unit boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at P = 4
+     - cells at P = 5
+     - flip-flops at P = 5
+     - area at P = 5 (um2)
+     - hierarchy kept, P = 5
+   * - ``datr_interp``
+     - 9,149
+     - 11,231
+     - 863
+     - 1,395
+     - 14,945
+   * - ``datr_fetch``
+     - 5,821
+     - 6,130
+     - 1,424
+     - 834
+     - 6,531
+   * - ``datr_loop``
+     - 5,374
+     - 5,652
+     - 561
+     - 716
+     - 7,021
+   * - ``datr_soft_store``
+     - 3,498
+     - 5,235
+     - 1,028
+     - 713
+     - 5,357
+   * - ``datr_sample_store``
+     - 3,014
+     - 3,014
+     - 772
+     - 401
+     - 3,069
+   * - ``datr_output``
+     - 1,975
+     - 2,098
+     - 388
+     - 277
+     - 2,132
+   * - ``datr_capture``
+     - 1,617
+     - 1,613
+     - 546
+     - 275
+     - 2,268
+   * - ``datr_regs``
+     - 784
+     - 824
+     - 183
+     - 113
+     - 918
+   * - ``datr_ctrl``
+     - 436
+     - 427
+     - 114
+     - 63
+     - 583
+   * - top level (clock muxes, reset synchronizers)
+     - 40
+     - 40
+     - 10
+     - 5
+     - 43
+   * - shared
+     - 118
+     - 127
+     - 0
+     - 9
+     -
+   * - total
+     - 31,826
+     - 36,391
+     - 5,889
+     - 4,801
+     - 42,867
+
+The area is that of the synthesized cells, before the scan flip-flops are
+swapped in. The interpolator grows by about 2,080 cells a lane. The soft-value
+store grows by 1,737 cells from P = 4 to P = 5, because 84 values a word divide
+into groups of four but not of five, so at P = 5 every word is aligned to whole
+groups before the row buffer (run record "Soft-store read path at P = 5").
+
+With the hierarchy kept the units come to 42,867 cells, and the flat synthesis
+of the flow is 6,476 cells smaller, mostly in the interpolator and the timing
+loop, because constants and unused bits reach across the unit boundaries in the
+flat netlist. For example, the coefficient bits that are the same in every
+phase reach the lanes' partial products, and bits 255:252 of every sample word
+are zero. The flat netlist also has 121 fewer flip-flops, since registers that
+hold a constant or repeat another register are removed.
+
 Datapath arithmetic
 -------------------
 
@@ -197,6 +345,13 @@ and holds every stage through its clock gates. No bubble enters the loop, so a
 pass's outputs depend only on the sector, the soft set and the settings, never
 on ``dec_out_ready`` or on the phase of ``clk_dec``.
 
+The loop runs only while it has a group to issue or a group in flight.
+``loop_active`` falls in the cycle after the last group leaves the loop filter,
+or after ABORT or a ``clk_core`` reset, and it then closes the clock gates of
+the loop, the fetch and the interpolator until the next pass starts. While the
+loop is idle, every flag that travels with a group (valid, first and last) is
+clear, so no stale flag waits in a stage for the next pass.
+
 Pass length
 ~~~~~~~~~~~
 
@@ -205,6 +360,16 @@ prefetch before the first group issues, the nine stages to the lane outputs,
 the output packer and the FIFO write. With the decoder always ready no stall
 occurs after the first group. The budget is ``36,864/P + 184`` cycles for a
 full sector, 7,556 at P = 5, the value that synthesis chose.
+
+With the decoder always ready, the length is exact. Counting the first cycle
+of PASS as cycle 1, the window is full in cycle 14, group 0 issues in cycle 15
+and reaches the lane outputs in cycle 22, and each later group follows one
+cycle after the one before. The output packer writes the last beat in the
+cycle after the last group arrives, so at P = 5 ``PASS_CYCLES`` is ``G + 22``
+(7,395 for a full sector). It is ``G + 23`` when the last group both completes
+a beat and starts another, which happens when
+``8 x (floor(5(G - 1)/8) + 1) < L`` (for example ``L = 60``), because the
+packer then writes two beats from that group on consecutive cycles.
 
 Unit interfaces
 ---------------
@@ -312,6 +477,32 @@ marked. Resets are active low and already synchronized into their domain.
      - regs
      - the ``clk_core`` fields of STATUS, ``PASS_CYCLES`` and ``CAPTURED``
 
+Rules between units
+~~~~~~~~~~~~~~~~~~~
+
+The units keep the following rules in every state. The unit checks of the
+testbench watch them in every run on the RTL.
+
+* ``core_rst_n`` stays low for at least eight ``clk_core`` cycles, which the
+  minimum reset length ensures. In the cycle after a reset cycle,
+  ``pass_start``, ``loop_active`` and ``loop_advance`` are low.
+* ``loop_active`` rises only in the cycle after ``pass_start``, and always
+  does so. ``loop_advance`` is high only when ``loop_active`` and
+  ``window_ready`` were high in the cycle before, and that cycle was not a
+  pass start.
+* A pass starts only after ``loop_active`` has been low for at least six
+  cycles, because every pass needs a new complete soft load and the end of the
+  previous output frame. The read line of the fetch, which holds the requests
+  of the last five cycles, is therefore empty at every pass start, and the
+  window fill of every pass takes the same cycles.
+* Capture writes and pass reads never meet in the sample store, because the
+  capture packer writes only in ARMED and CAPTURE and the fetch reads only in
+  PASS. The store would give the write priority.
+* After a ``clk_core`` reset, the soft-value store does not read its macros
+  until the first pass starts, since they hold no complete set before then.
+  After that, it reads the next word in the cycle after the staged word moves
+  into the buffer, unless a load write holds the macros or a pass starts.
+
 Clocks and crossings
 --------------------
 
@@ -366,6 +557,10 @@ last mark has been taken), reset only by ``rst_dec_n``. With ``mid_load`` high,
 ``soft_accept`` low and ``soft_hold`` low, it takes the rest of the load and
 discards it up to its last mark. On the ``clk_core`` side, FIFO entries are
 stored in FROZEN, kept in PASS, and discarded in every other state.
+
+``clk_core`` raises the level that asks for the discard only after two whole
+cycles outside FROZEN and PASS, and cycles in a ``clk_core`` reset do not
+count, so that neither a state change nor the end of a reset is taken for one.
 
 Output-frame handshake
 ~~~~~~~~~~~~~~~~~~~~~~
