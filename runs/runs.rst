@@ -109,6 +109,17 @@ are standard cells without taps, fill and decap.
      - 5,960 before fill
      - 39,380
      - 012
+   * - FIFO macro grid, trees mended after routing, full sign-off run
+     - ``rtl/`` at commit 7eafe88
+     - GDS, full sign-off and release runs
+     - +35.7 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+2.1 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 5,839 before fill
+     - 39,620
+     - 015
 
 Records
 -------
@@ -125,3 +136,6 @@ Records
 * 010 Scan shift simulation of the netlist
 * 011 Extraction and hand-off views
 * 012 First routed layout under the full sign-off run
+* 013 Tests for the surviving mutants
+* 014 Sign-off misses of record 012, class by class
+* 015 Closure run with the FIFO macro grid and the mended trees
