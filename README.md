@@ -8,73 +8,86 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Routed layout at P = 5](runs/012-routed-layout.png)
+![Final layout at P = 5](runs/015-final-layout.png)
 
-The picture is the routed design of record 012 before fill (macros blue,
-standard cells orange, pins red).
+The picture is the final routed database of record 015 after fill (macros
+blue, standard cells and fill orange, pins red).
 
-**Status: not signed off.** One routed, scan-stitched layout has been judged
-by a full run of `signoff run signoff/datr.toml` in both modes at SS, TT and
-FF, and by the project's own scripts. Its misses stand in `signoff/pending`
-with their figures, so the run ends SIGNOFF OPEN at best, not SIGNOFF PASS.
+**Status: release 1.0.** The final database passes every check of
+`signoff run signoff/datr.toml` in both modes at SS, TT and FF (record 015;
+the release run's verdict is in `doc/release.rst`). One own check misses:
+the clock report's `scan_clk` insertion at SS, 354.5 ps against 350 ps,
+listed in `signoff/pending`.
 
 ## Targets
 
-Figures come from commit `862c2f0` (RTL frozen at `7eafe88`): the flow run
-to GDS of record 012, the sign-off run on its `final.odb` and `final.gds`,
+Figures come from commit `03fc978` (RTL frozen at `7eafe88`): the flow run
+to GDS of record 015, the sign-off run on its `final.odb` and `final.gds`,
 and the own scripts on the same database with the flow's extraction
 (`make extract`). The macros have a typical Liberty only, so every timing
 figure that touches them is an estimate.
 
-| target | limit | measured | run | state |
+| target | limit | measured | corner and mode | state |
 |---|---|---|---|---|
-| lanes P | 3 to 5, nearest 48,000 instances | 5 | synthesis and placement at P = 4 and 5 (record 003) | met |
-| instances (standard cells, taps, fill and decap aside) | about 48,000 | 39,380 routed, 36,399 synthesized | record 012 | below the estimate, reported as is |
-| pass cycles for a full sector | 36,864/P + 184 = 7,556.8 | 7,395 | sign-off `bench` and `gatesim` (bench `test=workload`) | met |
-| setup at SS with 5% OCV, extracted | 0 ps | +9.6 ps worst, every mode and corner (sign-off `slack`, 36 of 36 items) | record 012 | met |
-| hold at SS, TT and FF in both modes | 0 ps | +1.4 ps worst (sign-off `slack`, and `make hold-report` on every group) | record 012 | met |
-| hold report by group | every group at every corner | complete, no failing endpoint (`make hold-report`) | record 012 | met |
-| skew per domain | 80 ps | 71.5 / 29.7 / 34.9 ps at SS (clk_core / clk_cfg / clk_dec), scan_clk 84.9 ps at SS; all within at TT and FF | `make clock-report`, record 012 | missed on scan_clk at SS |
-| insertion delay | 350 ps | 317.1 / 261.6 / 292.9 / 346.7 ps at SS (clk_core / clk_cfg / clk_dec / scan_clk) | `make clock-report`, record 012 | met |
-| clock-pin slew at TT | 60 ps (sign-off) | 79.3 ps on 16 of 5,891 clock pins | sign-off `clocks` | missed |
-| hold buffers and delay cells | 10% of standard-cell area | 3.65% (2,076 cells, 211.9 um2) | `make cell-report`, record 012 | met |
-| SLVT share | 25% of cells | 8.75% | `make cell-report`, record 012 | met |
-| utilisation at floorplan | 53% | 52.9% | `make cell-report` | met |
-| static IR drop per rail | 2.5% | 3.32% on VDD, 3.20% on VSS, at the output FIFO macro (estimate: macro power as specified) | sign-off `ir`, record 012 | missed |
-| scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches; every chain shifts in `make scan-shift` | records 006, 010, 012 | met |
+| lanes P | 3 to 5 | 5 | | met |
+| size | about 48,000 instances planned | 39,620 standard cells routed, 36,391 synthesized; planned size corrected to about 39,400 (specification, "Planned size") | | reported as is |
+| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +35.7 ps worst | SS func (sign-off `slack`) | met |
+| hold with 8 ps uncertainty | 0 ps | +24.4 / +11.5 / +2.4 ps func, +21.9 / +9.0 / +2.1 ps shift | SS / TT / FF | met |
+| skew per domain | 80 ps | clk_core 65.9, clk_cfg 33.2, clk_dec 38.0, scan_clk 65.9 ps | SS (worst corner), both modes | met |
+| insertion delay | 350 ps | clk_core 309.6, clk_cfg 279.4, clk_dec 182.0 ps; scan_clk 354.5 ps | SS | missed on scan_clk in shift mode |
+| clock-pin slew | 60 ps at TT (sign-off) | 37.1 ps | TT, both modes | met |
+| hold buffers and delay cells | 10% of standard-cell area | 4.03% (2,308 cells, 235.6 um2) | | met |
+| SLVT share | 25% of cells | 8.71% | | met |
+| one pass | 36,864/5 + 184 = 7,556.8 cycles | 7,395 on the RTL and on the final netlist (`make workload-netlist`) | | met |
+| static IR drop per rail | 2.5% | 1.44% VDD, 1.51% VSS (macros at the specification's power plus Liberty) | TT | met |
+| scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches; every chain shifts on the final netlist | shift | met |
+| outline | 44,200 to 45,300 um2 | 44,640 um2 (389.9 x 114.5 um) | | met |
+
+Hold by group (requirement 7), worst slack at SS / TT / FF from `make
+hold-report` on the final database, with the hold cells that delay each
+group's endpoints:
+
+| group | func | shift | hold cells |
+|---|---|---|---|
+| clk_cfg to clk_core | 31.0 / 16.5 / 2.4 ps | 143.9 / 100.8 / 75.1 ps | 40, 4.1 um2 |
+| clk_core to clk_cfg | 82.9 / 54.5 / 34.5 ps | 317.1 / 211.7 / 153.8 ps | 9, 0.9 um2 |
+| output FIFO macro, `wclk` port | 67.3 / 29.4 / 7.6 ps | same | 54, 5.5 um2 |
+| output FIFO macro, `rclk` port | 125.8 / 68.0 / 34.9 ps | same | 6, 0.6 um2 |
+| soft FIFO macro, `wclk` port | 77.8 / 36.8 / 12.9 ps | same | 67, 6.8 um2 |
+| soft FIFO macro, `rclk` port | 82.7 / 41.0 / 17.1 ps | same | 0 |
+| sample macros 0 to 3 (worst) | 71.1 / 31.1 / 8.5 ps | same | 224 to 226 each, about 23 um2 each |
+| soft macros 0 and 1 (worst) | 81.0 / 43.7 / 20.2 ps | same | 252 each, 25.7 um2 each |
+| scan segments | | 21.9 / 9.0 / 2.1 ps | 1,530, 156.2 um2 |
+| scan domain changes (2 lockup latches) | | 41.6 / 26.5 / 16.9 ps | 0 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-* The specification, the interface description and the review table
-  (`doc/`), and the RTL, frozen at `7eafe88` (see the specification's section
-  "RTL freeze").
-* The bench, coverage (in CI) and mutant bars, gate-level simulation of the
-  synthesized and final netlists, equivalence and the proof against the RTL.
-* The flow from synthesis to GDS with scan stitching, clock trees, routing,
-  post-route repair, fill and the hand-off views (`make views`, see
-  `doc/handoff.rst`), and the project's own scripts: hold report by group,
-  cell report, clock report, scan shift simulation and the four-state check.
-* On the final layout the sign-off checks of placement, routing, grid,
-  macros, DRC, LVS, structure, crossings, parasitics, electrical rules, slack
-  in both modes at every corner, constraints, exceptions, power, gate-level
-  simulation, mutants and goals passed. The run ended SIGNOFF FAIL on `ir`,
-  `clocks`, `sdc` and `record`, each listed below.
+* The specification, the interface description, the review table and the
+  integration notes (`doc/`), and the RTL, frozen at `7eafe88`.
+* The bench with an exact pass length, coverage (in CI), the mutant bars,
+  gate-level simulation, equivalence and the proof against the RTL, and the
+  unit checks and mutant proofs of record 013.
+* The flow from synthesis to GDS with scan stitching, clock trees,
+  routing, the post-route stage that mends the trees and repairs on
+  extracted wires, fill, and the hand-off views (`doc/handoff.rst`).
+* Sign-off: every check passed on the final layout (record 015).
+* Own scripts on the final database: hold report, cell report, timing
+  report (equal to sign-off's slack at every mode and corner), scan shift,
+  four-state check and workload on the final netlist, floorplan check.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-* Clock-pin slew at TT on 16 pins (79.3 ps against 60 ps).
-* `scan_clk` skew at SS (84.9 ps against 80 ps), which keeps review finding DR6 a miss.
-* Static IR drop at the output FIFO macro (3.32% on VDD against 2.5%).
-* The surviving mutants listed in `tb/README.rst`, which no port-level test
-  shows.
-* The `sdc` miss of that run (no functional budget for `scan_in`) is
-  answered in the configuration but was not run again, and `record` needs
-  a run with `--record`.
-* Record 012 lists what else the full run reported and what was not run.
-
-## Tools
+* `scan_clk` insertion 354.5 ps at SS against 350 ps (`make clock-report`),
+  caused by the post-route balance delaying clk_core's branch toward the
+  small clk_dec tree (record 015). This keeps review finding DR6 a miss.
+* Surviving mutants: the sign-off draws leave 5 survivors each; seven are
+  caught only by `make unit-checks`, which looks inside the design and so
+  stays outside sign-off, and three are proved equivalent (`tb/README.rst`).
+* The size is below the 48,000 estimate, reported as is.
+* `make signoff` was not run from a clean checkout this session; record 015
+  names the commands that made every figure.
 
 ## Tools
 
@@ -99,9 +112,9 @@ placed database.
 Other targets are listed by `make help`. `make signoff` builds every stage
 from synthesis to GDS and the views in `build/datr/`, runs `signoff run
 signoff/datr.toml` and the own scripts (`make own-checks`, `make
-scan-shift`, `make xcheck` and the floorplan check on the final database),
-and fails at the end if any of them failed. It takes about two and a half
-hours on 8 threads and runs outside CI. Build outputs go to `build/datr/`.
+scan-shift`, `make xcheck`, `make xcheck-netlist`, `make workload-netlist` and the floorplan check on the final database),
+and fails at the end if any of them failed. It takes about three hours on
+8 threads (`THREADS=8`, the default, to which the figures are pinned) and runs outside CI. Build outputs go to `build/datr/`.
 Make `build/` a link to a folder of your own outside the checkout if you
 want results to survive a new checkout.
 
@@ -116,7 +129,7 @@ want results to survive a new checkout.
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
 | `flow/` | one script per stage, and the settings by stage |
-| `scripts/` | the project's own checks: floorplan, hold report, cell report, clock report, scan shift and four-state simulation |
+| `scripts/` | the project's own checks: floorplan, hold, cell, clock and timing reports, scan shift, four-state and workload simulation of the netlist, unit checks, mutant proofs, the IR drop map |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, review table, integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
