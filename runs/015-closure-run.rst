@@ -52,8 +52,11 @@ cover::
   FAIL  record       0 of 1 items passed
         note: 16 figures were written to runs/signoff.csv, not compared
 
-The rows were removed, and the release run on the same database is quoted
-in the release notes.
+The rows were removed, and ``signoff run signoff/datr.toml --release`` on the
+same database then ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS datr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

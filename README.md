@@ -14,8 +14,8 @@ The picture is the final routed database of record 015 after fill (macros
 blue, standard cells and fill orange, pins red).
 
 **Status: release 1.0.** The final database passes every check of
-`signoff run signoff/datr.toml` in both modes at SS, TT and FF (record 015;
-the release run's verdict is in `doc/release.rst`). One own check misses:
+`signoff run signoff/datr.toml --release` in both modes at SS, TT and FF:
+SIGNOFF PASS (record 015, release notes in `doc/release.rst`). One own check misses:
 the clock report's `scan_clk` insertion at SS, 354.5 ps against 350 ps,
 listed in `signoff/pending`.
 
