@@ -5,8 +5,9 @@ Release 1.0
 -----------
 
 Release 1.0 of ``datr`` is the final routed database of run record 015,
-built by the scripts of commit ``03fc978`` from the RTL frozen at
-``7eafe88``, with its hand-off views (``make views``, see the hand-off
+built by the flow scripts of commit ``03fc978`` from the RTL frozen at
+``7eafe88`` and judged with the bench and constraints of commit
+``3aed036``, with its hand-off views (``make views``, see the hand-off
 description). Every figure in the README and the integration notes comes
 from that run.
 

@@ -21,7 +21,8 @@ listed in `signoff/pending`.
 
 ## Targets
 
-Figures come from commit `03fc978` (RTL frozen at `7eafe88`): the flow run
+Figures come from the files of commit `3aed036`, whose flow scripts are
+unchanged since `03fc978` and whose RTL is frozen at `7eafe88`: the flow run
 to GDS of record 015, the sign-off run on its `final.odb` and `final.gds`,
 and the own scripts on the same database with the flow's extraction
 (`make extract`). The macros have a typical Liberty only, so every timing
