@@ -106,22 +106,57 @@ proc balance_pin {iterm domain clock reference name parasitics} {
     return $count
 }
 
-# Delay scan_clk into each earlier tree's mux, so that in shift mode the
-# three trees reach their registers at the same mean time. The functional
-# clocks do not pass these buffers.
+# The balance buffer that drives a pin by itself, or "" if there is none
+proc balance_driver {iterm pattern} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match $pattern [[$other getInst] getName]]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# Balance scan_clk at each tree's mux to the mean arrival of the reference
+# tree (clk_core), whose branch is never delayed: an earlier tree gets
+# buffers at its mux's scan_clk pin, and a later one loses the balance
+# buffers that an earlier stage put there, as long as its mean comes nearer.
+# Raising every tree to the latest tree's mean instead delayed clk_core's
+# branch on the record 015 layout and put its latest register 354.5 ps after
+# scan_clk at SS. The functional clocks do not pass these buffers.
 proc balance_scan_branches {parasitics stage} {
     global floorplan cts
     set block [ord::get_db_block]
-    set means {}
+    set reference [mean_arrival $cts(reference_clock) $cts(scan_clock)]
     foreach {domain mux} $floorplan(clock_muxes) {
-        dict set means $domain [mean_arrival $domain $cts(scan_clock)]
-    }
-    set reference [tcl::mathfunc::max {*}[dict values $means]]
-    foreach {domain mux} $floorplan(clock_muxes) {
+        set before [mean_arrival $domain $cts(scan_clock)]
         set pin [[$block findInst $mux.u_select] findITerm $cts(mux_scan_pin)]
-        set count [balance_pin $pin $domain $cts(scan_clock) $reference scan_balance_${stage}_$domain $parasitics]
-        puts [format "%s: scan_clk reaches the %s registers at %.1f ps on average after %d balance buffers, was %.1f, latest tree %.1f" \
-            $stage $domain [mean_arrival $domain $cts(scan_clock)] $count [dict get $means $domain] $reference]
+        set added 0
+        set removed 0
+        if {$domain ne $cts(reference_clock)} {
+            set added [balance_pin $pin $domain $cts(scan_clock) $reference scan_balance_${stage}_$domain $parasitics]
+            set gap [expr {$reference - $before}]
+            while {$gap < -$cts(balance_tolerance)} {
+                set buffer [balance_driver $pin scan_balance_*]
+                if {$buffer eq ""} break
+                set name [$buffer getName]
+                remove_delay $pin $buffer
+                update_parasitics $parasitics
+                set next [expr {$reference - [mean_arrival $domain $cts(scan_clock)]}]
+                if {abs($next) > abs($gap)} {
+                    insert_delay $pin $name
+                    update_parasitics $parasitics
+                    break
+                }
+                set gap $next
+                incr removed
+            }
+        }
+        puts [format "%s: scan_clk reaches the %s registers at %.1f ps on average, was %.1f, %d balance buffers added, %d taken out, %s at %.1f ps" \
+            $stage $domain [mean_arrival $domain $cts(scan_clock)] $before $added $removed $cts(reference_clock) $reference]
     }
 }
 
@@ -149,6 +184,47 @@ proc tree_sinks {net} {
     return $sinks
 }
 
+# Load pins of a clock buffer that drives sinks only, or {} if the buffer
+# drives a cell whose master matches the pattern, or a macro, or no clock net
+proc leaf_loads {inst pattern} {
+    set output [$inst findITerm Y]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp $pattern [$master getName]] || [$master isBlock]} {
+            return {}
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# Middle of the bounding box of pins, in database units
+proc pins_middle {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc move_to_middle {inst iterms} {
+    lassign [pins_middle $iterms] x y
+    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+}
+
 # Move each leaf buffer whose sinks see a slow clock edge, at the slowest
 # corner loaded, to the middle of its sinks, and return their number
 proc relocate_slow_leaves {limit} {
@@ -156,31 +232,34 @@ proc relocate_slow_leaves {limit} {
     sta::worst_slack_cmd max
     set moved 0
     foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        if {[$net getSigType] ne "CLOCK"} continue
-        set xs {}
-        set ys {}
+        set loads [leaf_loads $inst {^(BUF|ICG)}]
+        if {![llength $loads]} continue
         set slowest 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
-                set xs {}
-                break
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-            set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        foreach iterm $loads {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set slowest [expr {max($slowest, [get_property $pin slew_max])}]
         }
-        if {![llength $xs] || $slowest <= $limit} continue
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-        $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
-        puts [format "clock: %s moved to the middle of its %d sinks, slew %.1f ps" [$inst getName] [llength $xs] $slowest]
+        if {$slowest <= $limit} continue
+        move_to_middle $inst $loads
+        puts [format "clock: %s moved to the middle of its %d sinks, slew %.1f ps" [$inst getName] [llength $loads] $slowest]
+        incr moved
+    }
+    return $moved
+}
+
+# Move each leaf buffer that stands farther than a distance, in um, from the
+# middle of its sinks there, and return their number
+proc relocate_far_leaves {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set loads [leaf_loads $inst {^BUF}]
+        if {![llength $loads]} continue
+        lassign [pins_middle $loads] x y
+        lassign [[$inst findITerm Y] getAvgXY] found bx by
+        if {abs($bx - $x) + abs($by - $y) < $distance * $dbu} continue
+        move_to_middle $inst $loads
         incr moved
     }
     return $moved

@@ -59,33 +59,7 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
 # out made some gated trees 20 ps later and took clk_core skew from 68 to
 # 108 ps, so only the far ones move.
 set dbu [$block getDbUnitsPerMicron]
-set moved 0
-foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set xs {}
-            break
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {![llength $xs]} continue
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [$output getAvgXY] found bx by
-    if {abs($bx - $x) + abs($by - $y) < $cts(leaf_distance) * $dbu} continue
-    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
-    incr moved
-}
-puts "cts: $moved leaf buffers moved to the middle of their sinks"
+puts "cts: [relocate_far_leaves $cts(leaf_distance)] leaf buffers moved to the middle of their sinks"
 
 # Move the first buffers of each tree beside the pin that drives them. The
 # builder puts a root at the middle of its sinks, and the mux or the scan_clk

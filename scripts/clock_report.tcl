@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/sta_session.tcl
+source [file dirname [info script]]/../flow/clock_balance.tcl
 set script [file normalize [info script]]
 set report_name clock_report
 set corners {SS TT FF}
@@ -74,24 +75,6 @@ proc measure {corner mode part_file} {
     puts $part [list end $corner $mode]
     close $part
     puts "clock_report: $corner $mode done in [expr {[clock seconds] - $start}] s"
-}
-
-# Latest arrival of a clock's rising edge at a pin, in ps
-proc clock_arrival {pin clock} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![string match "* $clock ^ (clock prop*" [$path tag]]} continue
-        set arrival [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    $paths finish
-    return $latest
 }
 
 serve_session
