@@ -6,8 +6,9 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-signoff ci-early
 
-# The sign-off checks and the flow run side by side
-ci: cases-check xcheck ci-signoff ci-flow ci-early
+# The sign-off checks, the unit checks, the mutant proofs and the flow run
+# side by side
+ci: cases-check xcheck unit-checks mutant-proofs ci-signoff ci-flow ci-early
 	@echo "ci: all steps passed"
 
 ci-signoff:

@@ -1,4 +1,4 @@
-# Unit checks and mutant proofs, run outside CI
+# Unit checks and mutant proofs, both in CI (make ci)
 
 PYTHON ?= python3
 
