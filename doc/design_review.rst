@@ -69,9 +69,9 @@ First review
      - The clock pins and their muxes stand together at the middle of the
        north edge (``clk_dec`` at the south), and the functional trees are
        balanced to one insertion.
-     - ``make clock-report`` on the final layout (run record 015): skew
-       65.9 ps in shift mode at SS; a miss on ``scan_clk`` insertion at SS
-       (354.5 ps against 350 ps)
+     - ``make clock-report`` on the final layout (run record 016):
+       ``scan_clk`` insertion 340.6 ps and skew 67.3 ps in shift mode at SS,
+       the worst corner
    * - DR7
      - Early macro clock taps push skew over 80 ps, and hold at the macro
        inputs fails at FF.
@@ -79,9 +79,9 @@ First review
      - Macro clock pins count in the skew figure, with a lead of about
        30 ps, and two hold cells per live macro input are budgeted.
      - ``make clock-report`` and ``make hold-report`` on the final layout
-       (run record 015): ``clk_core`` skew 65.9 ps at SS with the macro pins
+       (run record 016): ``clk_core`` skew 67.3 ps at SS with the macro pins
        counted (lead about 20 ps), and hold met at every SRAM pin at FF
-       (worst 7.6 ps)
+       (worst 8.3 ps)
    * - DR8
      - A centred macro row leaves 15 um bands, too small for an upright
        64x64 macro.
@@ -111,8 +111,8 @@ First review
      - minor
      - ``clk_cfg`` is rooted with ``clk_core``, and the remaining padding is
        budgeted.
-     - ``make hold-report`` (run record 015): the ``clk_cfg`` to
-       ``clk_core`` paths hold by 2.4 ps at FF, with 40 hold cells
+     - ``make hold-report`` (run record 016): the ``clk_cfg`` to
+       ``clk_core`` paths hold by 1.3 ps at FF, with 40 hold cells
 
 Second review
 -------------

@@ -41,9 +41,9 @@ them first when their inputs have changed.
      - every signal port with its edge, layer, place along the edge and clock domain
      - read from the database
 
-The views of release 1.0 were written by ``make views`` on the final
-database of run record 015 (flow scripts of commit ``03fc978``), and each
-passed its check below.
+The views of release 1.1 were written by ``make views`` on the final
+database of run record 016 (``make signoff`` in a clean checkout of commit
+``985abba``), and each passed its check below.
 
 Every view except the two copies of committed files is written from the
 same routed database, so the names of instances, nets and pins agree across

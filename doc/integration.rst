@@ -170,12 +170,12 @@ out, or fed from one end only, raises the drop inside the block above the
 figure given here.
 
 The block takes 81.1 mW at TT on the bench's sustained workload in the final
-layout (run record "Closure run with the FIFO macro grid and the mended
-trees"), which is about 116 mA on each rail at 0.7 V. The IR analysis feeds
+layout (run record "scan_clk balanced to clk_core, rebuilt from a clean
+checkout"), which is about 116 mA on each rail at 0.7 V. The IR analysis feeds
 each macro with its Liberty power plus the specification's figure (6 mW for
 each 256x256 and 2 mW for each 64x64, all active), 69.7 mW for the eight
 macros. The block's own static drop, from its M9 pins to the worst cell or
-macro pin, is 1.44% on ``VDD`` and 1.51% on ``VSS`` (10.1 and 10.6 mV), against
+macro pin, is 1.44% on ``VDD`` and 1.52% on ``VSS`` (10.1 and 10.6 mV), against
 the block's limit of 2.5%. Each FIFO macro has a supply stack of its own from
 its M4 pins to the M9 straps above it. The drop of the chip's grid up to the M9 pins adds to it, so the
 chip's budget for each rail must cover both levels.
@@ -240,8 +240,8 @@ straps.
 Layout figures
 --------------
 
-The figures below come from the final layout, run record "Closure run with
-the FIFO macro grid and the mended trees" (``make clock-report``, ``make
+The figures below come from the final layout, run record "scan_clk
+balanced to clk_core, rebuilt from a clean checkout" (``make clock-report``, ``make
 hold-report`` and the sign-off run on the final database).
 
 .. list-table::
@@ -252,36 +252,36 @@ hold-report`` and the sign-off run on the final database).
      - TT
      - FF
    * - insertion delay of ``clk_core``
-     - 309.6 ps
-     - 243.7 ps
-     - 210.4 ps
+     - 311.0 ps
+     - 245.0 ps
+     - 211.7 ps
    * - insertion delay of ``clk_cfg``
      - 279.4 ps
-     - 221.7 ps
-     - 191.6 ps
+     - 221.8 ps
+     - 191.7 ps
    * - insertion delay of ``clk_dec``
-     - 182.0 ps
-     - 141.2 ps
-     - 120.5 ps
+     - 180.5 ps
+     - 139.8 ps
+     - 119.2 ps
    * - insertion delay of ``scan_clk`` (shift mode)
-     - 354.5 ps
-     - 277.3 ps
-     - 238.2 ps
+     - 340.6 ps
+     - 267.1 ps
+     - 230.1 ps
    * - worst hold slack, ``clk_cfg`` to ``clk_core``
-     - 31.0 ps
-     - 16.5 ps
-     - 2.4 ps
+     - 29.8 ps
+     - 15.4 ps
+     - 1.3 ps
    * - worst hold slack, ``clk_core`` to ``clk_cfg``
-     - 82.9 ps
-     - 54.5 ps
-     - 34.5 ps
+     - 82.4 ps
+     - 54.4 ps
+     - 34.6 ps
    * - worst hold slack at an SRAM pin (estimate)
-     - 67.3 ps
-     - 29.4 ps
-     - 7.6 ps
+     - 70.3 ps
+     - 31.1 ps
+     - 8.3 ps
 
 The power at TT on the bench workload is 81.1 mW (estimate), and the static
-IR drop 1.44% on ``VDD`` and 1.51% on ``VSS`` (estimate).
+IR drop 1.44% on ``VDD`` and 1.52% on ``VSS`` (estimate).
 
 Estimates
 ---------

@@ -120,6 +120,17 @@ are standard cells without taps, fill and decap.
      - 5,839 before fill
      - 39,620
      - 015
+   * - scan_clk balanced to clk_core, make signoff from a clean checkout
+     - ``rtl/`` at commit 7eafe88
+     - GDS, full sign-off, record and release runs
+     - +28.7 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+0.6 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 5,838 before fill
+     - 39,617
+     - 016
 
 Records
 -------
@@ -139,3 +150,4 @@ Records
 * 013 Tests for the surviving mutants
 * 014 Sign-off misses of record 012, class by class
 * 015 Closure run with the FIFO macro grid and the mended trees
+* 016 scan_clk balanced to clk_core, rebuilt from a clean checkout
