@@ -195,6 +195,17 @@ runs of steps 1, 3 and 4 and a CI run on the same machine. ``make views``
 wrote and checked 11 views, and the hold report passed every group at every
 corner in both modes (the table is in the README).
 
+Record and release runs
+-----------------------
+
+Run 3 ended ``SIGNOFF PASS datr: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`` and wrote ``runs/signoff.csv``.
+Run 4 ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS datr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. image:: 016-final-layout.png
 
 The picture is the final database after fill (macros blue, standard cells

@@ -8,39 +8,40 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Final layout at P = 5](runs/015-final-layout.png)
+![Final layout at P = 5](runs/016-final-layout.png)
 
-The picture is the final routed database of record 015 after fill (macros
+The picture is the final routed database of record 016 after fill (macros
 blue, standard cells and fill orange, pins red).
 
-**Status: release 1.0.** The final database passes every check of
-`signoff run signoff/datr.toml --release` in both modes at SS, TT and FF:
-SIGNOFF PASS (record 015, release notes in `doc/release.rst`). One own check misses:
-the clock report's `scan_clk` insertion at SS, 354.5 ps against 350 ps,
-listed in `signoff/pending`.
+**Status: release 1.1.** `make signoff` from a clean checkout of commit
+`985abba` rebuilt every stage from synthesis to GDS and the views, and gave
+SIGNOFF PASS with every own script passing (record 016). On the same
+database `signoff run signoff/datr.toml --release` gave SIGNOFF PASS in both
+modes at SS, TT and FF (release notes in `doc/release.rst`).
+`signoff/pending` is empty.
 
 ## Targets
 
-Figures come from the files of commit `3aed036`, whose flow scripts are
-unchanged since `03fc978` and whose RTL is frozen at `7eafe88`: the flow run
-to GDS of record 015, the sign-off run on its `final.odb` and `final.gds`,
-and the own scripts on the same database with the flow's extraction
-(`make extract`). The macros have a typical Liberty only, so every timing
+Figures come from `make signoff` in a clean checkout of commit `985abba`
+(RTL frozen at `7eafe88`), record 016: the flow run to GDS, the sign-off run
+on its `final.odb` and `final.gds`, and the own scripts on the same database
+with the flow's extraction. Later commits change no file that the build or
+the checks read, apart from CI files and `signoff/pending`. The macros have a typical Liberty only, so every timing
 figure that touches them is an estimate.
 
 | target | limit | measured | corner and mode | state |
 |---|---|---|---|---|
 | lanes P | 3 to 5 | 5 | | met |
-| size | about 48,000 instances planned | 39,620 standard cells routed, 36,391 synthesized; planned size corrected to about 39,400 (specification, "Planned size") | | reported as is |
-| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +35.7 ps worst | SS func (sign-off `slack`) | met |
-| hold with 8 ps uncertainty | 0 ps | +24.4 / +11.5 / +2.4 ps func, +21.9 / +9.0 / +2.1 ps shift | SS / TT / FF | met |
-| skew per domain | 80 ps | clk_core 65.9, clk_cfg 33.2, clk_dec 38.0, scan_clk 65.9 ps | SS (worst corner), both modes | met |
-| insertion delay | 350 ps | clk_core 309.6, clk_cfg 279.4, clk_dec 182.0 ps; scan_clk 354.5 ps | SS | missed on scan_clk in shift mode |
-| clock-pin slew | 60 ps at TT (sign-off) | 37.1 ps | TT, both modes | met |
+| size | about 48,000 instances planned | 39,617 standard cells routed, 36,391 synthesized; planned size corrected to about 39,400 (specification, "Planned size") | | reported as is |
+| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +28.7 ps worst | SS func (sign-off `slack`) | met |
+| hold with 8 ps uncertainty | 0 ps | +23.3 / +10.2 / +1.3 ps func, +19.7 / +7.2 / +0.6 ps shift | SS / TT / FF | met, thin at FF |
+| skew per domain | 80 ps | clk_core 67.3, clk_cfg 33.1, clk_dec 36.6, scan_clk 67.3 ps | SS (worst corner), both modes | met |
+| insertion delay | 350 ps | clk_core 311.0, clk_cfg 279.4, clk_dec 180.5, scan_clk 340.6 ps | SS (worst corner), both modes | met |
+| clock-pin slew | 60 ps at TT (sign-off) | 36.1 ps | TT, both modes | met |
 | hold buffers and delay cells | 10% of standard-cell area | 4.03% (2,308 cells, 235.6 um2) | | met |
-| SLVT share | 25% of cells | 8.71% | | met |
+| SLVT share | 25% of cells | 8.70% | | met |
 | one pass | 36,864/5 + 184 = 7,556.8 cycles | 7,395 on the RTL and on the final netlist (`make workload-netlist`) | | met |
-| static IR drop per rail | 2.5% | 1.44% VDD, 1.51% VSS (macros at the specification's power plus Liberty) | TT | met |
+| static IR drop per rail | 2.5% | 1.44% VDD, 1.52% VSS (macros at the specification's power plus Liberty) | TT | met |
 | scan chains | 16, balanced within 5% | 16 chains of 368 to 369 flip-flops (0.3%), 2 lockup latches; every chain shifts on the final netlist | shift | met |
 | outline | 44,200 to 45,300 um2 | 44,640 um2 (389.9 x 114.5 um) | | met |
 
@@ -50,15 +51,15 @@ group's endpoints:
 
 | group | func | shift | hold cells |
 |---|---|---|---|
-| clk_cfg to clk_core | 31.0 / 16.5 / 2.4 ps | 143.9 / 100.8 / 75.1 ps | 40, 4.1 um2 |
-| clk_core to clk_cfg | 82.9 / 54.5 / 34.5 ps | 317.1 / 211.7 / 153.8 ps | 9, 0.9 um2 |
-| output FIFO macro, `wclk` port | 67.3 / 29.4 / 7.6 ps | same | 54, 5.5 um2 |
-| output FIFO macro, `rclk` port | 125.8 / 68.0 / 34.9 ps | same | 6, 0.6 um2 |
-| soft FIFO macro, `wclk` port | 77.8 / 36.8 / 12.9 ps | same | 67, 6.8 um2 |
-| soft FIFO macro, `rclk` port | 82.7 / 41.0 / 17.1 ps | same | 0 |
-| sample macros 0 to 3 (worst) | 71.1 / 31.1 / 8.5 ps | same | 224 to 226 each, about 23 um2 each |
-| soft macros 0 and 1 (worst) | 81.0 / 43.7 / 20.2 ps | same | 252 each, 25.7 um2 each |
-| scan segments | | 21.9 / 9.0 / 2.1 ps | 1,530, 156.2 um2 |
+| clk_cfg to clk_core | 29.8 / 15.4 / 1.3 ps | 144.6 / 101.1 / 75.2 ps | 40, 4.1 um2 |
+| clk_core to clk_cfg | 82.4 / 54.4 / 34.6 ps | 319.9 / 214.1 / 155.8 ps | 9, 0.9 um2 |
+| output FIFO macro, `wclk` port | 70.3 / 31.7 / 8.3 ps | same | 54, 5.5 um2 |
+| output FIFO macro, `rclk` port | 124.5 / 66.7 / 33.6 ps | same | 6, 0.6 um2 |
+| soft FIFO macro, `wclk` port | 77.6 / 36.4 / 12.3 ps | same | 67, 6.8 um2 |
+| soft FIFO macro, `rclk` port | 85.6 / 43.2 / 18.8 ps | same | 0 |
+| sample macros 0 to 3 (worst) | 71.2 / 31.1 / 8.5 ps | same | 224 to 226 each, about 23 um2 each |
+| soft macros 0 and 1 (worst) | 80.1 / 42.8 / 22.0 ps | same | 252 each, 25.7 um2 each |
+| scan segments | | 19.7 / 7.2 / 0.6 ps | 1,530, 156.2 um2 |
 | scan domain changes (2 lockup latches) | | 41.6 / 26.5 / 16.9 ps | 0 |
 
 ## What is closed and what is open
@@ -67,28 +68,32 @@ Closed at this commit:
 
 * The specification, the interface description, the review table and the
   integration notes (`doc/`), and the RTL, frozen at `7eafe88`.
-* The bench with an exact pass length, coverage (in CI), the mutant bars,
+* The bench with an exact pass length, coverage, the mutant bars,
   gate-level simulation, equivalence and the proof against the RTL, and the
-  unit checks and mutant proofs of record 013.
+  unit checks and mutant proofs of record 013 (coverage, unit checks and
+  mutant proofs in CI).
 * The flow from synthesis to GDS with scan stitching, clock trees,
   routing, the post-route stage that mends the trees and repairs on
   extracted wires, fill, and the hand-off views (`doc/handoff.rst`).
-* Sign-off: every check passed on the final layout (record 015).
-* Own scripts on the final database: hold report, cell report, timing
-  report (equal to sign-off's slack at every mode and corner), scan shift,
-  four-state check and workload on the final netlist, floorplan check.
+* Sign-off: SIGNOFF PASS from `make signoff` in a clean checkout and from
+  the release run on the same database (record 016).
+* Own scripts on the final database: hold report, cell report, clock
+  report, timing report (equal to sign-off's slack at every mode and
+  corner), scan shift, four-state check and workload on the final netlist,
+  floorplan check.
+* Review findings DR6, DR7 and DR12 by the final layout's clock and hold
+  reports (`doc/design_review.rst`).
 
 Open:
 
-* `scan_clk` insertion 354.5 ps at SS against 350 ps (`make clock-report`),
-  caused by the post-route balance delaying clk_core's branch toward the
-  small clk_dec tree (record 015). This keeps review finding DR6 a miss.
+* Hold margin is thin at FF: +0.6 ps on a scan segment in shift mode and
+  +1.3 ps on clk_core in functional mode (record 016). It is met at every
+  mode and corner; no further ECO round was run to widen it.
 * Surviving mutants: the sign-off draws leave 5 survivors each; seven are
   caught only by `make unit-checks`, which looks inside the design and so
   stays outside sign-off, and three are proved equivalent (`tb/README.rst`).
 * The size is below the 48,000 estimate, reported as is.
-* `make signoff` was not run from a clean checkout this session; record 015
-  names the commands that made every figure.
+* Sign-off's DRC ran on 94 of the 468 windows that it draws by default.
 
 ## Tools
 
@@ -106,9 +111,11 @@ The test command, which CI runs through `.ci/run`:
 
 It regenerates the model's cases and the coefficient package and compares
 them with the committed ones, runs `signoff run signoff/datr.toml --only
-lock,design,bench,coverage,mutants`, runs `make xcheck`, builds the flow through global placement and scan stitching with
-the floorplan check (chains included), and runs `signoff run signoff/datr.toml --early` on the
-placed database.
+lock,design,bench,coverage,mutants`, runs `make xcheck`, `make unit-checks`
+and `make mutant-proofs`, builds the flow through global placement and scan
+stitching with the floorplan check (chains included), and runs `signoff run
+signoff/datr.toml --early` on the placed database. A clean clone with an
+empty `HOME` passed it in about 18 minutes at commit `58c7ed9`.
 
 Other targets are listed by `make help`. `make signoff` builds every stage
 from synthesis to GDS and the views in `build/datr/`, runs `signoff run
