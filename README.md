@@ -26,7 +26,8 @@ Figures come from `make signoff` in a clean checkout of commit `985abba`
 (RTL frozen at `7eafe88`), record 016: the flow run to GDS, the sign-off run
 on its `final.odb` and `final.gds`, and the own scripts on the same database
 with the flow's extraction. Later commits change no file that the build or
-the checks read, apart from CI files and `signoff/pending`. The macros have a typical Liberty only, so every timing
+the checks read, apart from CI files, `signoff/pending` (emptied) and
+`runs/signoff.csv` (written by the `--record` run on the same database). The macros have a typical Liberty only, so every timing
 figure that touches them is an estimate.
 
 | target | limit | measured | corner and mode | state |
