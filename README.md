@@ -116,7 +116,7 @@ lock,design,bench,coverage,mutants`, runs `make xcheck`, `make unit-checks`
 and `make mutant-proofs`, builds the flow through global placement and scan
 stitching with the floorplan check (chains included), and runs `signoff run
 signoff/datr.toml --early` on the placed database. A clean clone with an
-empty `HOME` passed it in about 18 minutes at commit `58c7ed9`.
+empty `HOME` passed it in about 15 minutes at commit `ec64495`.
 
 Other targets are listed by `make help`. `make signoff` builds every stage
 from synthesis to GDS and the views in `build/datr/`, runs `signoff run
