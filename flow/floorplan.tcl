@@ -159,12 +159,17 @@ proc place_beside {inst x y} {
 foreach {pin prefix} $floorplan(clock_muxes) {
     lassign [dict get $pin_locations $pin] x y
     set row_y [expr {round(($y > $core_y0 ? $y - 2 * $row_height : $y + $row_height) * $dbu)}]
-    set cells [lsort [lmap inst [$block getInsts] {
-        expr {[string match $prefix.* [$inst getName]] ? $inst : [continue]}
-    }]]
-    if {![llength $cells]} {
-        error "floorplan: no cells of $prefix"
+    # The order comes from the settings, never from the database: a list of
+    # instance handles sorts by their memory addresses, which change from run
+    # to run and made the floorplan differ between hosts.
+    set found [lmap inst [$block getInsts] {
+        expr {[string match $prefix.* [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    set names [lmap cell $floorplan(clock_mux_cells) {string cat $prefix.$cell}]
+    if {[lsort $found] ne [lsort $names]} {
+        error "floorplan: $prefix has cells {[lsort $found]}, the settings list {[lsort $names]}"
     }
+    set cells [lmap name $names {$block findInst $name}]
     set x [expr {round($x * $dbu)}]
     foreach inst $cells {
         place_beside $inst $x $row_y

@@ -77,6 +77,9 @@ set floorplan(fifo_rams) {u_output.u_fifo.u_ram.u_macro u_soft_store.u_fifo.u_ra
 set floorplan(north_clocks) {clk_core clk_cfg scan_clk rst_core_n}
 set floorplan(south_clocks) {clk_dec rst_dec_n}
 set floorplan(clock_muxes) {clk_core u_clk_core_mux clk_cfg u_clk_cfg_mux clk_dec u_clk_dec_mux}
+# cells of each clock mux in their order from the pin: the AO22 that carries
+# the clock first, then the inverter of the static select
+set floorplan(clock_mux_cells) {u_select u_invert}
 set floorplan(signal_layers) M2-M7
 set floorplan(clock_layers) M6-M7
 set floorplan(layer_adjustment) 0.25
