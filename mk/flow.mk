@@ -118,3 +118,11 @@ place-image: $(BUILD)/4_place.odb
 	DATR_ODB=$< DATR_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
 	DATR_BOXES=$(BUILD)/4_place.boxes DATR_IMAGE=$(BUILD)/4_place.png klayout -b -r flow/image.py >> $(LOGS)/image.log 2>&1
 	@echo "flow: picture in $(BUILD)/4_place.png"
+
+# final layout by unit, MARK=glob draws the matching cells on top
+.PHONY: layout-image
+layout-image: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	DATR_ODB=$< DATR_BOXES=$(BUILD)/final-layout.boxes $(if $(MARK),DATR_MARK='$(MARK)') $(OPENROAD) flow/image.tcl > $(LOGS)/layout_image.log 2>&1
+	DATR_BOXES=$(BUILD)/final-layout.boxes DATR_IMAGE=$(BUILD)/final-layout.png $(if $(MARK),DATR_MARK='$(MARK)') klayout -b -r flow/image.py >> $(LOGS)/layout_image.log 2>&1
+	@echo "flow: picture in $(BUILD)/final-layout.png"
