@@ -221,6 +221,29 @@ accepted during the pass. PASS_DONE is raised and ``PASS_CYCLES`` is updated
 after a complete pass. An aborted pass raises PASS_ABORTED and leaves
 ``PASS_CYCLES`` unchanged.
 
+A pass is complete when its last output beat is written into the output FIFO
+with no abort in that cycle or before. ``PASS_CYCLES`` is written in that
+cycle. A ``clk_dec`` reset that reaches ``clk_core`` in that cycle aborts the
+pass. An ABORT that reaches the sequencer in that cycle comes too late: the
+pass completes, and the ABORT acts as in FROZEN.
+
+From release 1.2 the slip of the last group is decided one or two cycles after
+the last beat is written, so PASS_DONE waits for it. ``SLIPS`` is written, and
+PASS_DONE is raised, in the ``clk_core`` cycle after the last group of a
+complete pass leaves the slip detector. With the decoder always ready that is
+cycle ``G + 24`` of the pass, two cycles after the last beat when
+``PASS_CYCLES`` is ``G + 22`` (7,397 against 7,395 for a full sector at
+P = 5) and one cycle after it when ``PASS_CYCLES`` is ``G + 23``. Release 1.1
+raised PASS_DONE in the cycle of the last beat. A ``clk_core`` reset between
+the last beat and that cycle clears ``PASS_CYCLES`` and ``SLIPS`` and raises
+no PASS_DONE.
+
+The state leaves PASS in the cycle of the last beat, so ``STATUS.STATE`` can
+show FROZEN (or ARMED) one or two cycles before PASS_DONE. Commands in those
+cycles act as in that state, and an ABORT or a ``clk_dec`` reset there no
+longer touches the pass. A new pass cannot start in them, because the output
+stream is still sending the frame.
+
 Soft load
 ~~~~~~~~~
 
@@ -278,10 +301,12 @@ cycle, and at any length above the minimum.
        the soft FIFO. The output stream completes its frame with zero beats.
        While it lasts, a write to ``CONTROL`` is answered with SLVERR.
    * - ``rst_cfg_n``
-     - returns every register to its reset value. A running pass continues
-       with the settings that it copied. Commands written before the reset are
-       not repeated by it. An event that happens during the reset is reported
-       once the reset ends.
+     - returns ``EVENTS``, ``IRQ_ENABLE``, ``SECTOR_LENGTH``, ``LOOP_GAINS``
+       and ``SLIP`` to their reset values. ``STATUS``, ``PASS_CYCLES``,
+       ``CAPTURED`` and ``SLIPS`` are held in ``clk_core`` and keep their
+       values. A running pass continues with the settings that it copied.
+       Commands written before the reset are not repeated by it. An event that
+       happens during the reset is reported once the reset ends.
    * - ``rst_dec_n``
      - aborts a running pass (PASS_ABORTED), discards a partial soft load and
        the soft-set flag, drops the output frame, and empties both FIFOs. The
@@ -363,6 +388,11 @@ data zero) and have no effect.
      - RO
      - 0
      - SAMPLES [15:0], the sample count of the held sector
+   * - 0x2C
+     - SLIPS (added in release 1.2)
+     - RO
+     - 0
+     - DELETED [7:0], INSERTED [15:8], the slips of the last complete pass
 
 Field notes:
 
@@ -377,6 +407,18 @@ Field notes:
 * STATUS.LOAD_ACTIVE is high after the first beat of a load until its last.
 * ``PASS_CYCLES`` counts from the first cycle of PASS (cycle 1) to the cycle in
   which the last output beat is written into the output FIFO.
+* ``SLIPS.DELETED`` counts the groups of the pass whose slip was ``+NOM`` (one
+  output deleted) and ``SLIPS.INSERTED`` those whose slip was ``-NOM`` (one
+  output inserted). Every group of the pass counts, the last one included, and
+  each count saturates at 255. ``SLIPS`` is written once for each complete
+  pass, when PASS_DONE is raised. An aborted pass leaves it unchanged. This
+  field note and the ``SLIPS`` row are added in release 1.2. Before it, 0x2C
+  was unmapped.
+* ``PASS_CYCLES``, ``CAPTURED`` and ``SLIPS`` are cleared by a ``clk_core``
+  reset and read as zero while ``clk_core`` is in reset. A read that meets an
+  update returns either the whole old or the whole new value, never a mix of
+  the two. A read that is taken after PASS_DONE is seen in ``EVENTS`` returns
+  the values of that pass.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~

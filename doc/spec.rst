@@ -298,6 +298,14 @@ With the settings that the pass copied at its start, for each group ``g``:
 A slip of ``+NOM`` moves the pointer on by one bit period, so one output is
 deleted; ``-NOM`` inserts one. The pass still sends exactly ``L`` outputs.
 
+From release 1.2 the detector counts the slips of the pass. ``deleted`` is the
+number of groups with ``slip[g] = +NOM`` and ``inserted`` the number with
+``slip[g] = -NOM``, over every group ``g`` of the pass, the last one included.
+Each count stops at 255. Both start at zero in the first cycle of the pass and
+take a group's slip when that group leaves the detector (pipeline stage 9). In
+the cycle after the last group leaves it, a complete pass copies both counts
+to ``SLIPS`` and raises PASS_DONE.
+
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
 

@@ -19,5 +19,7 @@ xcheck-netlist:
 	python3 scripts/scan_shift.py --bench xcheck --odb $(ODB) --build $(XCHECK_NETLIST_DIR) $(if $(BREAK),--break $(BREAK))
 
 # BREAK=count simulates a copy whose PASS_CYCLES reads 8,192 cycles long, which must fail
+# WORKLOAD_BENCH=FILE runs another copy of the top-level bench
 workload-netlist:
-	python3 scripts/scan_shift.py --bench workload --odb $(ODB) --build $(WORKLOAD_NETLIST_DIR) $(if $(BREAK),--break $(BREAK))
+	python3 scripts/scan_shift.py --bench workload --odb $(ODB) --build $(WORKLOAD_NETLIST_DIR) $(if $(BREAK),--break $(BREAK)) \
+	    $(if $(WORKLOAD_BENCH),--bench-file $(WORKLOAD_BENCH))

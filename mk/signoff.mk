@@ -1,19 +1,25 @@
-# Full sign-off, run outside CI
+# Full sign-off of the base and the ECO, run outside CI
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-base signoff-run check-floorplan-final
 
-# Build through GDS and the views, then run the sign-off command and every
-# own check. Each check runs even after another has failed, so that one run
-# lists every miss, and the target fails at the end if any did.
+# Build the base through GDS and its views, then check the base while the ECO
+# is built on it, then check the ECO. Each check runs even after another has
+# failed, so that one run lists every miss, and the target fails at the end
+# if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the layout or its views could not be built"; exit 1; }
+	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the base layout or its views could not be built"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse -k signoff-base eco-checks; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
+	echo "signoff: PASS, every step of the base and the ECO passed"
+
+signoff-base:
 	@failed=""; \
 	for target in signoff-run own-checks scan-shift xcheck xcheck-netlist workload-netlist check-floorplan-final; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, every step passed"
+	if [ -n "$$failed" ]; then echo "signoff: base FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: base PASS, every step passed"
 
 signoff-run: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

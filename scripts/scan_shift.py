@@ -471,6 +471,7 @@ def main():
                         help="simulate a broken copy: two SI pins of chain 5 swapped or one cut (shift), the clk_dec "
                              "reset synchronizer tied released (xcheck), or bit 13 of PASS_CYCLES wired to "
                              "the input of bit 12 (workload)")
+    parser.add_argument("--bench-file", help="another copy of the bench, such as the patched one of a functional ECO")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--time-limit", type=int, help="seconds for each tool, 600 by default and 3,600 for the workload")
@@ -483,7 +484,8 @@ def main():
     build = Path(os.path.relpath(os.path.abspath(options.build), root))
     os.chdir(root)
     shift = options.bench == "shift"
-    bench = Path(BENCHES[options.bench])
+    bench = Path(os.path.relpath(os.path.abspath(options.bench_file), root)) if options.bench_file \
+        else Path(BENCHES[options.bench])
     top = TOPS[options.bench]
     started = time.time()
 

@@ -1,0 +1,69 @@
+# Functional ECO of release 1.2: the SLIPS register on the base database
+
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCH := eco/slips.patch
+ECO_CONFIG := signoff/datr_eco.toml
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json ECO_BASE=$(BUILD)
+
+.PHONY: eco-source eco-synth eco-layout eco-views eco-frozen eco-frozen-check eco-signoff-run eco-own-checks eco-xcheck eco-checks
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# Copy the frozen sources and apply the patch when either changed
+ECO_SOURCE_INPUTS := $(ECO_PATCH) eco/source.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+$(ECO_BUILD)/stamps/source.key: FORCE
+	@mkdir -p $(ECO_BUILD)/stamps
+	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: source inputs changed"; fi
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/source.key
+	python3 eco/source.py --patch $(ECO_PATCH) --out $(ECO_SOURCE)
+
+# Synthesize the patched RTL with the frozen synthesis script
+eco-synth: eco-source
+	@$(ECO_MAKE) synth
+
+# Patch the base's final database, then fill, stream and write the views
+eco-layout: eco-synth
+	@test -f $(BUILD)/final.odb || { echo "eco: $(BUILD)/final.odb is missing; build the base first (make gds)"; exit 1; }
+	@$(ECO_MAKE) gds
+
+eco-views: eco-layout
+	@$(ECO_MAKE) views
+
+# Write the frozen table from the cones that the ECO stage changed, or
+# compare the committed one with them
+ECO_FROZEN := signoff/datr_eco.frozen.toml
+eco-frozen: eco-layout
+	python3 eco/frozen.py --cones $(ECO_BUILD)/cones.json --start $(BUILD)/final.odb --out $(ECO_FROZEN)
+
+eco-frozen-check: eco-layout
+	python3 eco/frozen.py --cones $(ECO_BUILD)/cones.json --start $(BUILD)/final.odb --out $(ECO_FROZEN) --check
+
+# The ECO's sign-off run and own checks, each run even after another failed
+eco-signoff-run: eco-layout
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+
+eco-own-checks: eco-views
+	@failed=""; \
+	for target in own-checks scan-shift xcheck-netlist workload-netlist check-floorplan-final; do \
+	    echo "eco: make $$target"; \
+	    $(ECO_MAKE) FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb SCAN_SHIFT_DIR=$(ECO_BUILD)/scan-shift \
+	        XCHECK_NETLIST_DIR=$(ECO_BUILD)/xcheck-netlist WORKLOAD_NETLIST_DIR=$(ECO_BUILD)/workload-netlist \
+	        WORKLOAD_BENCH=$(ECO_SOURCE)/tb/datr_tb.sv $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco: FAIL:$$failed"; exit 1; fi; \
+	echo "eco: own checks PASS"
+
+# Four-state check of the patched RTL
+eco-xcheck: eco-source
+	scripts/xcheck.sh --rtl $(ECO_SOURCE)/rtl --build $(ECO_BUILD)/xcheck
+
+eco-checks: eco-views
+	@failed=""; \
+	for target in eco-frozen-check eco-signoff-run eco-own-checks eco-xcheck; do \
+	    echo "eco: make $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco: FAIL:$$failed"; exit 1; fi; \
+	echo "eco: PASS, every ECO step passed"
