@@ -171,3 +171,62 @@ Second review
      - Events cross as levels held until acknowledged, and the register
        file's copies are cleared by its reset.
      - ``test=commands``, ``test=reset_sweep``
+
+Review of release 1.2
+---------------------
+
+The ECO of release 1.2 (the ``SLIPS`` register) and the repeatable rebuild of
+its start database were reviewed the same way before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR13
+     - Only group 7,372 of a full pass at P = 5 slips. Its slip is decided in
+       cycle 7,396, after the last beat (7,395), so a copy made with
+       ``PASS_CYCLES`` reads one short. A ``rst_dec_n`` abort in the cycle
+       of the last beat could still trigger a copy made when the last group
+       leaves the detector.
+     - serious
+     - ``SLIPS`` is written, and PASS_DONE raised, in the cycle after the
+       last group of a complete pass leaves the slip detector (cycle
+       ``G + 24``, 7,397 for a full pass against 7,395 in release 1.1).
+     - ``test=abort`` (``lastslip`` case and the ABORT sweep),
+       ``test=reset_sweep`` (``rst_dec_n`` sweep), ``test=resets``
+   * - DR14
+     - Sorting an unordered walk to make the build repeat across hosts
+       changes the stage outputs on the first host too, so release 1.1's
+       final.def is no longer rebuilt.
+     - serious
+     - The only unordered walk found (the clock-mux cells, sorted by handle)
+       now follows an order set in the settings that equals release 1.1's,
+       so no stage output changes and no release 1.1.1 is needed.
+     - Run record 017: stage fingerprints on this host before and after,
+       and the other host's reproduced
+   * - DR15
+     - After a pass, ``rst_cfg_n`` alone leaves ``PASS_CYCLES`` at its
+       value, while the interface said that it clears every register.
+     - minor
+     - The ``rst_cfg_n`` row names the registers held in ``clk_core``;
+       ``SLIPS`` follows ``PASS_CYCLES``.
+     - ``test=resets`` (``rst_cfg_n`` alone around an update)
+   * - DR16
+     - The record check cannot run without a row for the configuration, so
+       the first plain run of the ECO configuration fails.
+     - minor
+     - A ``--record`` run on the first complete ECO database is committed
+       before plain and release runs.
+     - Run record 018
+   * - DR17
+     - The frozen tree cannot gain room, so a request for room against the
+       skew spread between hosts has no figure to judge.
+     - minor
+     - At SS each domain's skew and insertion on the ECO database stays
+       within 3 ps of the base database's.
+     - ``make clock-report`` on both databases (run record 018)
