@@ -194,9 +194,10 @@ its start database were reviewed the same way before the work began.
        of the last beat could still trigger a copy made when the last group
        leaves the detector.
      - serious
-     - ``SLIPS`` is written, and PASS_DONE raised, in the cycle after the
-       last group of a complete pass leaves the slip detector (cycle
-       ``G + 24``, 7,397 for a full pass against 7,395 in release 1.1).
+     - ``SLIPS`` is written, and PASS_DONE raised, only for a complete pass,
+       in the cycle after the counts take the last group's registered
+       decision (cycle ``G + 25``, 7,398 for a full pass against 7,395 in
+       release 1.1).
      - ``test=abort`` (``lastslip`` case and the ABORT sweep),
        ``test=reset_sweep`` (``rst_dec_n`` sweep), ``test=resets``
    * - DR14

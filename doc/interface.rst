@@ -227,19 +227,20 @@ cycle. A ``clk_dec`` reset that reaches ``clk_core`` in that cycle aborts the
 pass. An ABORT that reaches the sequencer in that cycle comes too late: the
 pass completes, and the ABORT acts as in FROZEN.
 
-From release 1.2 the slip of the last group is decided one or two cycles after
-the last beat is written, so PASS_DONE waits for it. ``SLIPS`` is written, and
-PASS_DONE is raised, in the ``clk_core`` cycle after the last group of a
-complete pass leaves the slip detector. With the decoder always ready that is
-cycle ``G + 24`` of the pass, two cycles after the last beat when
-``PASS_CYCLES`` is ``G + 22`` (7,397 against 7,395 for a full sector at
-P = 5) and one cycle after it when ``PASS_CYCLES`` is ``G + 23``. Release 1.1
-raised PASS_DONE in the cycle of the last beat. A ``clk_core`` reset between
-the last beat and that cycle clears ``PASS_CYCLES`` and ``SLIPS`` and raises
-no PASS_DONE.
+From release 1.2 PASS_DONE waits for the slip of the last group, which is
+decided after the last beat is written. The slip detector registers each
+group's decision as the group moves on, and the counts take it one cycle
+later. ``SLIPS`` is written, and PASS_DONE raised, in the ``clk_core`` cycle
+after the counts have taken the last group of a complete pass. With the
+decoder always ready that is cycle ``G + 25`` of the pass, three cycles after
+the last beat when ``PASS_CYCLES`` is ``G + 22`` (7,398 against 7,395 for a
+full sector at P = 5) and two cycles after it when ``PASS_CYCLES`` is
+``G + 23``. Release 1.1 raised PASS_DONE in the cycle of the last beat. A
+``clk_core`` reset between the last beat and that cycle clears
+``PASS_CYCLES`` and ``SLIPS`` and raises no PASS_DONE.
 
 The state leaves PASS in the cycle of the last beat, so ``STATUS.STATE`` can
-show FROZEN (or ARMED) one or two cycles before PASS_DONE. Commands in those
+show FROZEN (or ARMED) two or three cycles before PASS_DONE. Commands in those
 cycles act as in that state, and an ABORT or a ``clk_dec`` reset there no
 longer touches the pass. A new pass cannot start in them, because the output
 stream is still sending the frame.

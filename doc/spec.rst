@@ -302,9 +302,12 @@ From release 1.2 the detector counts the slips of the pass. ``deleted`` is the
 number of groups with ``slip[g] = +NOM`` and ``inserted`` the number with
 ``slip[g] = -NOM``, over every group ``g`` of the pass, the last one included.
 Each count stops at 255. Both start at zero in the first cycle of the pass and
-take a group's slip when that group leaves the detector (pipeline stage 9). In
-the cycle after the last group leaves it, a complete pass copies both counts
-to ``SLIPS`` and raises PASS_DONE.
+take a group's slip from the detector's registered decision while the group
+is in pipeline stage 10, because the decision itself settles too late in the
+cycle for a further adder (it missed setup by 236 ps at SS when the counts
+were taken in stage 9). In the cycle after the counts take the last group, a
+complete pass copies both counts to ``SLIPS`` and raises PASS_DONE (cycle
+``G + 25`` with the decoder always ready, see "Pass length").
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -378,6 +381,9 @@ cycle after the last group arrives, so at P = 5 ``PASS_CYCLES`` is ``G + 22``
 a beat and starts another, which happens when
 ``8 x (floor(5(G - 1)/8) + 1) < L`` (for example ``L = 60``), because the
 packer then writes two beats from that group on consecutive cycles.
+From release 1.2, PASS_DONE and ``SLIPS`` follow in cycle ``G + 25`` in
+either case (7,398 for a full sector), once the slip counts have taken the
+last group.
 
 Unit interfaces
 ---------------

@@ -415,21 +415,49 @@ proc name_repair_cells {before} {
     return $count
 }
 set repair_index 0
-proc repair {} {
+# Undo every resize of a base cell that changed its width, since the cell
+# would have to move; the next extraction shows any miss that this leaves
+proc keep_base_widths {} {
+    global base_cells db
+    set block [ord::get_db_block]
+    set reverted 0
+    dict for {name record} $base_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set original [$db findMaster [lindex $record 4]]
+        if {[$inst getMaster] ne $original && [[$inst getMaster] getWidth] != [$original getWidth]} {
+            $inst swapMaster $original
+            incr reverted
+        }
+    }
+    return $reverted
+}
+proc repair {{kinds {design setup hold}}} {
     global eco cts place patch
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
     }
-    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -match_cell_footprint
-    repair_timing -setup -setup_margin $patch(setup_margin) -repair_tns 100 -match_cell_footprint
-    unset_dont_use [get_lib_cells $cts(hold_cells)]
-    repair_timing -hold -hold_margin $patch(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) -match_cell_footprint
-    set_dont_use $place(dont_use)
-    puts "eco: [name_repair_cells $before] repair cells added"
+    if {"design" in $kinds} {
+        repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -match_cell_footprint
+    }
+    if {"setup" in $kinds} {
+        repair_timing -setup -setup_margin $patch(setup_margin) -repair_tns 100 -match_cell_footprint
+    }
+    if {"hold" in $kinds} {
+        unset_dont_use [get_lib_cells $cts(hold_cells)]
+        repair_timing -hold -hold_margin $patch(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) -match_cell_footprint
+        set_dont_use $place(dont_use)
+    }
+    puts "eco: [name_repair_cells $before] repair cells added, [keep_base_widths] base resizes undone"
     global_connect
     legalise
 }
+
+# Repair slew and load on placement estimates before the first route, since
+# the new loads on base nets are known there and a miss would cost a round
+estimate_parasitics -placement
+repair design
 
 # Route every net whose pins changed, and no other
 proc changed_nets {before} {
