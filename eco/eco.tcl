@@ -380,11 +380,45 @@ proc hold_base {hold} {
         $inst setPlacementStatus [expr {$hold ? "LOCKED" : [lindex $place 3]}]
     }
 }
+# Undo the resizes of base cells that now overlap a neighbour, since a base
+# cell never moves; the next extraction shows any miss that this leaves
+proc revert_resizes {names} {
+    global base_cells db
+    set block [ord::get_db_block]
+    set reverted 0
+    foreach name [lsort -unique $names] {
+        if {![dict exists $base_cells $name]} continue
+        set inst [$block findInst $name]
+        set original [$db findMaster [lindex [dict get $base_cells $name] 4]]
+        if {$inst ne "NULL" && [$inst getMaster] ne $original} {
+            $inst swapMaster $original
+            incr reverted
+        }
+    }
+    return $reverted
+}
 proc legalise {} {
-    hold_base 1
-    detailed_placement
-    hold_base 0
-    check_placement -verbose
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        hold_base 1
+        detailed_placement
+        hold_base 0
+        utl::teeStringBegin
+        set failed [catch {check_placement -verbose}]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set names {}
+        foreach {line first second} [regexp -all -inline -line {^\s*(\S+) \(\S+\) overlaps (\S+) \(} $text] {
+            lappend names $first $second
+        }
+        set reverted [revert_resizes $names]
+        puts "eco: $reverted resized base cells overlapped a neighbour and were set back"
+        if {!$reverted} {
+            error "eco: the placement check failed\n$text"
+        }
+    }
+    error "eco: the placement check still fails after three attempts"
 }
 global_connect
 legalise
@@ -399,7 +433,7 @@ proc name_repair_cells {before} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name]} continue
-        if {[string match eco_* $name] || [string match hold_eco_* $name]} continue
+        if {[string match eco_* $name] || [string match hold_eco_* $name] || [lsearch -exact $::new_cells $inst] >= 0} continue
         if {[string match hold* $name]} {
             set prefix hold_eco
         } else {
@@ -415,23 +449,6 @@ proc name_repair_cells {before} {
     return $count
 }
 set repair_index 0
-# Undo every resize of a base cell that changed its width, since the cell
-# would have to move; the next extraction shows any miss that this leaves
-proc keep_base_widths {} {
-    global base_cells db
-    set block [ord::get_db_block]
-    set reverted 0
-    dict for {name record} $base_cells {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set original [$db findMaster [lindex $record 4]]
-        if {[$inst getMaster] ne $original && [[$inst getMaster] getWidth] != [$original getWidth]} {
-            $inst swapMaster $original
-            incr reverted
-        }
-    }
-    return $reverted
-}
 proc repair {{kinds {design setup hold}}} {
     global eco cts place patch
     set before [dict create]
@@ -449,7 +466,7 @@ proc repair {{kinds {design setup hold}}} {
         repair_timing -hold -hold_margin $patch(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) -match_cell_footprint
         set_dont_use $place(dont_use)
     }
-    puts "eco: [name_repair_cells $before] repair cells added, [keep_base_widths] base resizes undone"
+    puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] repair cells added"
     global_connect
     legalise
 }
@@ -530,6 +547,10 @@ for {set round 1} {$round <= $patch(rounds)} {incr round} {
 if {![design_is_routed -verbose]} {
     error "eco: some nets are not routed"
 }
+
+# Name the repair cells as the ECO's, after the last route, since the
+# detailed router keeps its own copy of the names between its runs
+puts "eco: [name_repair_cells $base_cells] repair cells named"
 
 # Check that no base cell moved, and count the resized ones
 set moved 0
