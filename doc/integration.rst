@@ -342,7 +342,11 @@ For each sector that the decoder fails on the fly:
 3. Let the decoder send its soft decisions for the iteration. The block
    raises LOAD_DONE when a complete set is stored.
 4. Write START. The pass runs once the set is stored, and PASS_DONE follows
-   when the last beat has been written towards the decoder.
+   when the last beat has been written towards the decoder and the slip
+   counts of the pass are final. After PASS_DONE, ``PASS_CYCLES`` and
+   ``SLIPS`` (added in release 1.2) hold the length and the slips of that
+   pass, which a retry policy can use to judge how hard the timing loop had
+   to work.
 5. Repeat steps 3 and 4 for each retry, and write RELEASE with the tag when
    the decoder is done with the sector.
 

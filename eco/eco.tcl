@@ -271,6 +271,36 @@ foreach entry $clock_pins {
     puts [format "eco: clock of %s from %s, %.1f um from its sinks" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Drive the registers of each new clock gate through a tree buffer beside
+# them, as the tree stage does for every gated bank, since the gate alone
+# gave 140 ps of clock-pin slew at TT
+set clock_buffers 0
+foreach gate $new_registers {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $cts(root_buffer)] eco_clock_buffer_$clock_buffers]
+    set leaf [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $leaf setSigType [$gated getSigType]
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    incr clock_buffers
+    puts "eco: [$gate getName] drives [llength $sinks] registers through eco_clock_buffer_[expr {$clock_buffers - 1}]"
+}
+
 # Find the domain of a new register from the chain entries on its clock
 set chain_file [open $base/scan_chains.txt]
 set chains [dict create]
@@ -511,14 +541,20 @@ proc route_changed {before} {
 }
 set rerouted [route_changed $pins_before]
 
-# Time the routed ECO on extracted wires and repair hold again where it misses
-define_process_corner -ext_model_index 0 X
+# Time the routed ECO on extracted wires and repair again where it misses.
+# Extraction drops the router's patches from the database that it reads,
+# so each round is extracted by the flow's extraction script in a session
+# of its own, on a copy written here, and only its SPEF is read back.
 proc extract_and_time {name} {
-    global out finish cts
-    extract_parasitics -ext_model_file $finish(rcx_rules)
-    write_spef $out/$name.spef
+    global out cts eco_dir
+    file mkdir $out/$name
+    write_db $out/$name/final.odb
+    set extract [file join $eco_dir .. flow extract.tcl]
+    if {[catch {exec env DATR_OUT=$out/$name openroad -exit -no_init $extract > $out/$name/extract.log 2>@1} message]} {
+        error "eco: extraction of $name failed, see $out/$name/extract.log"
+    }
     foreach corner $cts(corners) {
-        read_spef -corner $corner $out/$name.spef
+        read_spef -corner $corner $out/$name/final.spef
     }
     set worst 0.0
     foreach corner $cts(corners) {
@@ -531,6 +567,7 @@ proc extract_and_time {name} {
             }
         }
     }
+    file delete $out/$name/final.odb
     return $worst
 }
 for {set round 1} {$round <= $patch(rounds)} {incr round} {
