@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``SLIPS`` (0x2C), which gives the
+number of groups of the last complete pass whose slip deleted an output
+(DELETED) and inserted one (INSERTED), each saturating at 255. PASS_DONE now
+waits until the counts are final, and is raised in cycle ``G + 25`` of a
+pass with the decoder always ready (7,398 for a full sector; release 1.1
+raised it in cycle 7,395). ``PASS_CYCLES`` is unchanged. The interface
+description states every rule, and its ``rst_cfg_n`` row now names the
+registers that are held in ``clk_core`` and keep their values.
+
+The change is a functional ECO on release 1.1's routed database (run record
+018): the RTL, model, case and bench changes are ``eco/slips.patch``, the
+patched RTL is synthesized with the frozen script, and ``eco/eco.tcl``
+copies the changed cones into the base database. Release 1.1's scripts and
+RTL are unchanged, and ``make`` still rebuilds its database.
+
+Release 1.2 is **not signed off**. The fourth attempt of record 018 (373
+cells added, 153 removed, 4 resized in place, none moved, 841 nets
+rerouted) passed LVS, clocks, frozen, placement and grid, but missed setup
+at SS by 52.6 ps, and its netlist lost the new PASS_DONE event (``equiv`` on
+``u_ctrl.evt_level[2]``, ``gatesim`` on every run). The fifth attempt, with
+the cone comparison corrected, had not finished when this note was
+written, and no ``--record`` or ``--release`` run of the ECO configuration
+is committed.
+
+Open items of release 1.2
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - the PASS_DONE event on the ECO netlist (attempt 4)
+     - ``equiv`` differs at ``u_ctrl.evt_level[2]``; PASS_DONE never rises
+       in gate-level simulation
+     - the cone comparison judged the events gate's enable unchanged; fixed
+       for attempt 5, which is not yet checked
+   * - setup at SS, func mode
+     - -52.6 ps on ``u_ctrl.state[2]`` to the enable of
+       ``u_ctrl.u_gate_sequencer`` (1 of 7,753 endpoints)
+     - ``pass_complete`` joined the sequencer bank, so the bank's gate
+       enable compares one more bit; the ECO's repair could meet the path
+       only by sizing a base cell that would then overlap its neighbour.
+       The next attempt gives ``pass_complete`` a bank of its own
+   * - ``make signoff`` from a clean checkout
+     - not run for release 1.2
+     - record 017 rebuilt the base from a clean clone, and record 018 lists
+       the commands of every ECO figure
+   * - ``--release`` run of the ECO configuration
+     - not run
+     - the setup miss is open, so the release bars cannot pass
+   * - hand-off views
+     - written by ``make eco-views`` on the ECO database
+     - they carry the setup miss above
+   * - unit checks on the patched RTL
+     - not run with the patched bench
+     - ``make unit-checks`` reads the frozen bench, whose ``axi`` run
+       expects 0x2C to be unmapped; its other 11 runs passed on the patched
+       RTL of the first attempt
+   * - surviving mutants
+     - 1 of 30 and 4 of 20 in the patched design's default draw (29 of 30
+       and 16 of 20 caught, the bars pass); coverage 99.8% of lines and
+       99.5% of branches
+     - all in logic that release 1.1 already had; no mutant of the draw
+       falls in the new logic, which four broken copies of the patched RTL
+       tested instead (testbench guide of the patch)
+   * - size against the plan
+     - 39,837 standard cells (attempt 4) against about 48,000 instances
+     - as for release 1.1
+
 Release 1.1
 -----------
 

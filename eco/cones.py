@@ -361,9 +361,24 @@ class Simulator:
         self.mask = (1 << width) - 1
         self.leaves = {}
 
+    # Draw the first half of each leaf's bits fair and the second half in
+    # blocks of 256 with a one-probability that changes from block to block,
+    # so that wide AND and OR cones, which fair bits hold at one value, are
+    # exercised both ways as well
+    BIASES = (0.1, 0.9, 0.02, 0.98, 0.005, 0.995)
+
     def leaf_value(self, key):
         if key not in self.leaves:
-            self.leaves[key] = self.random.getrandbits(self.width)
+            half = self.width // 2
+            value = self.random.getrandbits(half)
+            for block in range(half // 256):
+                bias = self.BIASES[self.random.randrange(len(self.BIASES))]
+                bits = 0
+                for position in range(256):
+                    if self.random.random() < bias:
+                        bits |= 1 << position
+                value |= bits << (half + 256 * block)
+            self.leaves[key] = value
         return self.leaves[key]
 
     def evaluate(self, netlist, values, net):
@@ -411,7 +426,7 @@ def main():
     parser.add_argument("--json", required=True, help="summary to write")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files that give the cells' functions")
-    parser.add_argument("--vectors", type=int, default=8192, help="random vectors for the cones that differ in structure")
+    parser.add_argument("--vectors", type=int, default=16384, help="random vectors for the cones that differ in structure")
     args = parser.parse_args()
 
     sys.setrecursionlimit(100000)
@@ -432,6 +447,8 @@ def main():
     # Register names of the synthesized netlist hold in the base database
     different = sorted((point for point, signature in new_points.items()
                         if point in base_points and base_points[point] != signature), key=repr)
+    # A clock-gate enable is mostly a wide OR, which random values hold at one,
+    # so an enable that differs in structure is always taken as changed
     print(f"cones: {len(different)} endpoints differ in structure")
     simulator = Simulator(read_functions(args.lib), args.vectors)
     base_values = {}
@@ -442,7 +459,8 @@ def main():
             base_net, new_net = base.resolve(pin), new.resolve(pin)
         else:
             base_net, new_net = base.instances[name][1][pin], new.instances[name][1][pin]
-        if simulator.evaluate(base, base_values, base_net) != simulator.evaluate(new, new_values, new_net):
+        gate_enable = name is not None and new.instances[name][0].startswith("ICG")
+        if gate_enable or simulator.evaluate(base, base_values, base_net) != simulator.evaluate(new, new_values, new_net):
             changed.append((name, pin))
     print(f"cones: {len(different) - len(changed)} of them agree over {args.vectors} random vectors and keep "
           f"their base logic, {len(changed)} changed")

@@ -131,6 +131,28 @@ are standard cells without taps, fill and decap.
      - 5,838 before fill
      - 39,617
      - 016
+   * - release 1.1 rebuilt from a clean clone of 9f12eb5 (fixed clock-mux order)
+     - ``rtl/`` at commit 7eafe88
+     - GDS, every stage fingerprint compared
+     - as record 016 (same final.def)
+     - 0
+     - as record 016
+     - 0
+     - as record 016
+     - 5,838 before fill
+     - 39,617
+     - 017
+   * - release 1.2 ECO on record 016's database (SLIPS register)
+     - ``eco/slips.patch`` on ``rtl/``
+     - GDS, own scripts; record run stopped (attempt 4)
+     - -52.6 at SS, extracted (sign-off ``slack``, one endpoint)
+     - -52.6
+     - met at SS, TT and FF (+1.5 ps worst), attempt 4
+     - 0
+     - 0 from the router
+     - 5,873 before fill
+     - 39,837
+     - 018
 
 Records
 -------
@@ -151,3 +173,5 @@ Records
 * 014 Sign-off misses of record 012, class by class
 * 015 Closure run with the FIFO macro grid and the mended trees
 * 016 scan_clk balanced to clk_core, rebuilt from a clean checkout
+* 017 Repeatable floorplan: release 1.1 rebuilt on any host
+* 018 Release 1.2: the SLIPS register as a functional ECO

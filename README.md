@@ -8,17 +8,21 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Final layout at P = 5](runs/016-final-layout.png)
+![Release 1.2 layout, standard cells coloured by unit](runs/018-final-layout.png)
 
-The picture is the final routed database of record 016 after fill (macros
-blue, standard cells and fill orange, pins red).
+The picture is the routed release 1.2 database of record 018 with fill
+hidden: the eight macros along the south edge, the compute band above them
+coloured by unit, and the register region to the east (`make layout-image`).
 
-**Status: release 1.1.** `make signoff` from a clean checkout of commit
-`985abba` rebuilt every stage from synthesis to GDS and the views, and gave
-SIGNOFF PASS with every own script passing (record 016). On the same
-database `signoff run signoff/datr.toml --release` gave SIGNOFF PASS in both
-modes at SS, TT and FF (release notes in `doc/release.rst`).
-`signoff/pending` is empty.
+**Status.** Release 1.1 is signed off (record 016) and is rebuilt bit for
+bit by `make gds` from a clean checkout (record 017, `final.def` MD5
+`8911a58e621b9da7902f5ae11e3fc1bf`, on this host and with every stage
+fingerprint of a second host reproduced). Release 1.2 adds the `SLIPS`
+register as a functional ECO on that database (`eco/`, record 018). Its
+sign-off run misses setup by 52.6 ps at SS on one endpoint, so **release 1.2
+is not signed off**; the miss stands in `signoff/pending`. `make signoff`,
+which now builds and checks both, was not run from a clean checkout for
+release 1.2.
 
 ## Targets
 
@@ -118,12 +122,26 @@ stitching with the floorplan check (chains included), and runs `signoff run
 signoff/datr.toml --early` on the placed database. A clean clone with an
 empty `HOME` passed it in about 15 minutes at commit `ec64495`.
 
+The release 1.2 ECO has targets of its own. `make eco-source` applies
+`eco/slips.patch` to a copy of the frozen sources in `build/eco/src/`,
+`make eco-synth` synthesizes it with the frozen script, `make eco-layout`
+runs the ECO stage (`eco/eco.tcl`) on `build/datr/final.odb` and then fill
+and GDS into `build/eco/`, and `make eco-views`, `make eco-checks` and
+`make eco-frozen` write its views, run `signoff run signoff/datr_eco.toml`
+with the own scripts on its database, and write its frozen table. CI also
+runs the ECO configuration's `lock,design,bench`; its coverage and mutants
+run in `make signoff`.
+
 Other targets are listed by `make help`. `make signoff` builds every stage
-from synthesis to GDS and the views in `build/datr/`, runs `signoff run
-signoff/datr.toml` and the own scripts (`make own-checks`, `make
+from synthesis to GDS and the views in `build/datr/`, then checks the base
+while it builds the ECO on it and checks that, running `signoff run`
+on both configurations and the own scripts (`make own-checks`, `make
 scan-shift`, `make xcheck`, `make xcheck-netlist`, `make workload-netlist` and the floorplan check on the final database),
-and fails at the end if any of them failed. It takes about three hours on
-8 threads (`THREADS=8`, the default, to which the figures are pinned) and runs outside CI. Build outputs go to `build/datr/`.
+and fails at the end if any of them failed. The base takes about three
+hours on 8 threads (`THREADS=8`, the default, to which the figures are
+pinned) and the ECO about two more, partly beside the base's checks; the
+whole target was not run from a clean checkout for release 1.2. It runs
+outside CI. Build outputs go to `build/datr/` and `build/eco/`.
 Make `build/` a link to a folder of your own outside the checkout if you
 want results to survive a new checkout.
 
