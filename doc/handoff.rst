@@ -47,9 +47,9 @@ database of run record 016 (``make signoff`` in a clean checkout of commit
 
 The views of release 1.2 are written the same way by ``make eco-views``
 into ``build/eco/views/`` from the ECO database, ``build/eco/final.odb``.
-Those of run record 018 were written at commit ``fbd773f`` and each passed
-its check. Release 1.2 is not signed off (a setup miss of 52.6 ps at SS on
-one endpoint, see the release notes), and its views carry that miss.
+They were not completed for run record 018, whose ECO database is not
+signed off (see the release notes), so release 1.1's views are the ones to
+integrate.
 
 Every view except the two copies of committed files is written from the
 same routed database, so the names of instances, nets and pins agree across

@@ -19,8 +19,10 @@ bit by `make gds` from a clean checkout (record 017, `final.def` MD5
 `8911a58e621b9da7902f5ae11e3fc1bf`, on this host and with every stage
 fingerprint of a second host reproduced). Release 1.2 adds the `SLIPS`
 register as a functional ECO on that database (`eco/`, record 018). Its
-sign-off run misses setup by 52.6 ps at SS on one endpoint, so **release 1.2
-is not signed off**; the miss stands in `signoff/pending`. `make signoff`,
+fourth attempt misses setup by 52.6 ps at SS on one endpoint and its
+netlist lost the new PASS_DONE event (a fault of the cone comparison, since
+corrected), so **release 1.2 is not signed off**; the setup miss stands in
+`signoff/pending`, and the figures below are release 1.1's. `make signoff`,
 which now builds and checks both, was not run from a clean checkout for
 release 1.2.
 
