@@ -23,8 +23,9 @@ Release 1.2 is **not signed off**. The fourth attempt of record 018 (373
 cells added, 153 removed, 4 resized in place, none moved, 841 nets
 rerouted) passed LVS, clocks, frozen, placement and grid, but missed setup
 at SS by 52.6 ps, and its netlist lost the new PASS_DONE event (``equiv`` on
-``u_ctrl.evt_level[2]``, ``gatesim`` on every run). The fifth attempt, with
-the cone comparison corrected, had not finished when this note was
+``u_ctrl.evt_level[2]``, ``gatesim`` on every run). The sixth attempt, with
+the cone comparison corrected and ``pass_complete`` in a bank of its own,
+had not finished when this note was
 written, and no ``--record`` or ``--release`` run of the ECO configuration
 is committed.
 
@@ -41,7 +42,7 @@ Open items of release 1.2
      - ``equiv`` differs at ``u_ctrl.evt_level[2]``; PASS_DONE never rises
        in gate-level simulation
      - the cone comparison judged the events gate's enable unchanged; fixed
-       for attempt 5, which is not yet checked
+       for attempt 6, which is not yet checked
    * - setup at SS, func mode
      - -52.6 ps on ``u_ctrl.state[2]`` to the enable of
        ``u_ctrl.u_gate_sequencer`` (1 of 7,753 endpoints)

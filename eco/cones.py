@@ -447,8 +447,28 @@ def main():
     # Register names of the synthesized netlist hold in the base database
     different = sorted((point for point, signature in new_points.items()
                         if point in base_points and base_points[point] != signature), key=repr)
-    # A clock-gate enable is mostly a wide OR, which random values hold at one,
-    # so an enable that differs in structure is always taken as changed
+    # A cone that reads a register that the base lacks has changed, whatever
+    # random values say: a clock-gate enable is mostly a wide OR, which they
+    # hold at one in both netlists
+    def reaches_new_register(net):
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current.startswith("1'b") or current not in new.driver:
+                continue
+            seen.add(current)
+            cell, _ = new.driver[current]
+            master, pins = new.instances[cell]
+            kind = new.kind(master)
+            if kind == "sequential":
+                if cell not in base.instances:
+                    return True
+                continue
+            if kind == "logic":
+                stack.extend(value for key, value in pins.items() if new.direction(master, key) != "OUTPUT")
+        return False
+
     print(f"cones: {len(different)} endpoints differ in structure")
     simulator = Simulator(read_functions(args.lib), args.vectors)
     base_values = {}
@@ -459,8 +479,8 @@ def main():
             base_net, new_net = base.resolve(pin), new.resolve(pin)
         else:
             base_net, new_net = base.instances[name][1][pin], new.instances[name][1][pin]
-        gate_enable = name is not None and new.instances[name][0].startswith("ICG")
-        if gate_enable or simulator.evaluate(base, base_values, base_net) != simulator.evaluate(new, new_values, new_net):
+        if reaches_new_register(new_net) or \
+                simulator.evaluate(base, base_values, base_net) != simulator.evaluate(new, new_values, new_net):
             changed.append((name, pin))
     print(f"cones: {len(different) - len(changed)} of them agree over {args.vectors} random vectors and keep "
           f"their base logic, {len(changed)} changed")

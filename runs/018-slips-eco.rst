@@ -160,13 +160,20 @@ Attempts
        the final netlist (``gatesim`` failed every run). The random values
        of ``eco/cones.py`` had held the events gate's enable, a wide OR, at
        one in both netlists, so the changed enable was not copied
-     - ``eco/cones.py`` takes every clock-gate enable that differs in
-       structure as changed (53 endpoints, 328 cells to copy)
+     - ``pass_complete`` moved to a bank of its own, so that the
+       sequencer's gate enable keeps release 1.1's function
+   * - 5
+     - stopped after the cone comparison: taking every clock-gate enable
+       that differs in structure as changed copied 30 unchanged enables,
+       the sequencer's among them
+     - a cone that reads a register that the base lacks is taken as
+       changed, whatever the random values say (20 endpoints, 258 cells to
+       copy, 118 base gates left dead)
 
 Targets, base against ECO
 -------------------------
 
-The table is filled from the run of attempt 5, which had not ended when this
+The table is filled from the run of attempt 6, which had not ended when this
 record was written; see the README for the state at its commit.
 
 Pictures
