@@ -25,9 +25,9 @@ rerouted) passed LVS, clocks, frozen, placement and grid, but missed setup
 at SS by 52.6 ps, and its netlist lost the new PASS_DONE event (``equiv`` on
 ``u_ctrl.evt_level[2]``, ``gatesim`` on every run). The sixth attempt, with
 the cone comparison corrected and ``pass_complete`` in a bank of its own,
-had not finished when this note was
-written, and no ``--record`` or ``--release`` run of the ECO configuration
-is committed.
+meets setup (+26.7 ps at SS) but misses hold at FF by 6.8 ps in the ECO
+stage's timing, and has had no sign-off run. No ``--record`` or
+``--release`` run of the ECO configuration is committed.
 
 Open items of release 1.2
 -------------------------
@@ -42,14 +42,15 @@ Open items of release 1.2
      - ``equiv`` differs at ``u_ctrl.evt_level[2]``; PASS_DONE never rises
        in gate-level simulation
      - the cone comparison judged the events gate's enable unchanged; fixed
-       for attempt 6, which is not yet checked
-   * - setup at SS, func mode
+       for attempt 6, whose netlist has not been checked yet
+   * - setup at SS, func mode (attempt 4)
      - -52.6 ps on ``u_ctrl.state[2]`` to the enable of
-       ``u_ctrl.u_gate_sequencer`` (1 of 7,753 endpoints)
-     - ``pass_complete`` joined the sequencer bank, so the bank's gate
-       enable compares one more bit; the ECO's repair could meet the path
-       only by sizing a base cell that would then overlap its neighbour.
-       The next attempt gives ``pass_complete`` a bank of its own
+       ``u_ctrl.u_gate_sequencer``
+     - ``pass_complete`` had joined the sequencer bank; it has a bank of its
+       own from attempt 6, which meets setup at SS by 26.7 ps
+   * - hold at FF (attempt 6)
+     - -6.8 ps in the ECO stage's timing after two repair rounds
+     - the second round's hold repair added no cell; not yet analysed
    * - ``make signoff`` from a clean checkout
      - not run for release 1.2
      - record 017 rebuilt the base from a clean clone, and record 018 lists
@@ -58,8 +59,8 @@ Open items of release 1.2
      - not run
      - the setup miss is open, so the release bars cannot pass
    * - hand-off views
-     - written by ``make eco-views`` on the ECO database
-     - they carry the setup miss above
+     - not written for release 1.2
+     - the ECO database is not signed off; release 1.1's views stand
    * - unit checks on the patched RTL
      - not run with the patched bench
      - ``make unit-checks`` reads the frozen bench, whose ``axi`` run

@@ -173,8 +173,33 @@ Attempts
 Targets, base against ECO
 -------------------------
 
-The table is filled from the run of attempt 6, which had not ended when this
-record was written; see the README for the state at its commit.
+Attempt 6 (``make eco-layout THREADS=8`` at commit ``76a50f2``) copied 258
+cells with 40 registers and clock gates, left 118 base gates dead,
+reconnected 20 pins and added 38 repair cells before the first route. The
+chains hold 368 to 386 flip-flops (4.9% apart). On the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - worst setup (SS / TT / FF)
+     - worst hold (SS / TT / FF)
+     - repair
+   * - 1
+     - +26.7 / +196.3 / +287.3 ps
+     - +9.1 / +0.6 / -7.0 ps
+     - 5 cells
+   * - 2
+     - +26.7 / +196.3 / +287.3 ps
+     - +20.7 / +7.9 / -6.8 ps
+     - no cell added
+
+The setup miss of attempt 4 is gone, and the worst setup slack at SS equals
+the base's (+26.7 ps in this stage's timing). Hold at FF still misses by
+6.8 ps after the second round, whose hold repair added no cell. The run was
+in its third round when this record was written, so attempt 6 has no
+sign-off run, no own scripts and no frozen figures yet; a base-against-ECO
+table of every target needs them.
 
 Pictures
 --------
@@ -190,9 +215,16 @@ Not run or not met
 ------------------
 
 * Attempt 4's database misses setup at SS and is functionally wrong (see
-  the table above); its record run was stopped and not committed.
+  the attempts); its record run was stopped and not committed.
+* Attempt 6 misses hold at FF by 6.8 ps in the stage's own timing; its
+  sign-off run, own scripts, frozen figures and views were not run.
 * The four-state bench on attempt 4's netlist (``make xcheck-netlist``)
   read ``EVENTS`` as soon as the pass ended and missed the later PASS_DONE;
   the four-state bench of the patch does not yet wait for it.
 * ``make signoff`` was not run from a clean checkout for release 1.2, and
-  no ``--release`` run of the ECO configuration was made.
+  no ``--record`` or ``--release`` run of the ECO configuration is
+  committed, so ``runs/signoff.csv`` has no row for it yet.
+* Coverage (99.8% of lines, 99.5% of branches) and mutants (29 of 30 and
+  16 of 20 caught) of the patched design were run on attempt 6's RTL
+  (``signoff run signoff/datr_eco.toml --only coverage,mutants``), and its
+  bench passed all 12 runs.

@@ -144,10 +144,10 @@ are standard cells without taps, fill and decap.
      - 017
    * - release 1.2 ECO on record 016's database (SLIPS register)
      - ``eco/slips.patch`` on ``rtl/``
-     - GDS, own scripts; record run stopped (attempt 4)
-     - -52.6 at SS, extracted (sign-off ``slack``, one endpoint)
-     - -52.6
-     - met at SS, TT and FF (+1.5 ps worst), attempt 4
+     - attempt 4: GDS and a stopped record run; attempt 6: routed, two repair rounds
+     - attempt 4: -52.6 at SS (sign-off ``slack``); attempt 6: +26.7 at SS (stage timing)
+     - attempt 4: -52.6
+     - attempt 4: met (+1.5 ps worst); attempt 6: -6.8 ps at FF
      - 0
      - 0 from the router
      - 5,873 before fill

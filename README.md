@@ -18,11 +18,12 @@ coloured by unit, and the register region to the east (`make layout-image`).
 bit by `make gds` from a clean checkout (record 017, `final.def` MD5
 `8911a58e621b9da7902f5ae11e3fc1bf`, on this host and with every stage
 fingerprint of a second host reproduced). Release 1.2 adds the `SLIPS`
-register as a functional ECO on that database (`eco/`, record 018). Its
-fourth attempt misses setup by 52.6 ps at SS on one endpoint and its
-netlist lost the new PASS_DONE event (a fault of the cone comparison, since
-corrected), so **release 1.2 is not signed off**; the setup miss stands in
-`signoff/pending`, and the figures below are release 1.1's. `make signoff`,
+register as a functional ECO on that database (`eco/`, record 018). It
+is **not signed off**: the fourth attempt missed setup by 52.6 ps at SS and
+its netlist lost the new PASS_DONE event, and the sixth, with both causes
+fixed, meets setup but misses hold at FF by 6.8 ps and has had no sign-off
+run (record 018, `signoff/pending`). The figures below are release 1.1's.
+`make signoff`,
 which now builds and checks both, was not run from a clean checkout for
 release 1.2.
 
@@ -73,6 +74,9 @@ group's endpoints:
 
 Closed at this commit:
 
+* Release 1.1 is rebuilt bit for bit from a clean checkout, and a second
+  host's build was reproduced stage by stage (record 017); the cause was the
+  clock-mux cell order of the floorplan, now set in the settings.
 * The specification, the interface description, the review table and the
   integration notes (`doc/`), and the RTL, frozen at `7eafe88`.
 * The bench with an exact pass length, coverage, the mutant bars,
@@ -93,6 +97,17 @@ Closed at this commit:
 
 Open:
 
+* Release 1.2 (the `SLIPS` ECO, record 018) is not signed off. Its sixth
+  attempt meets setup but misses hold at FF by 6.8 ps in the ECO stage's
+  timing, and has had no sign-off run, own scripts or frozen figures; no
+  `--record` or `--release` run of `signoff/datr_eco.toml` is committed,
+  and `make signoff` was not run from a clean checkout for it. Closed for
+  it: the patch (the bench passes all 12 runs, coverage 99.8% of lines,
+  mutants 29 of 30 and 16 of 20), the ECO stage, and the interface and
+  specification rules.
+* The four-state bench reads `EVENTS` as soon as a pass ends, which the
+  later PASS_DONE of release 1.2 defeats on the ECO netlist; the patch's
+  copy of that bench does not yet wait for it.
 * Hold margin is thin at FF: +0.6 ps on a scan segment in shift mode and
   +1.3 ps on clk_core in functional mode (record 016). It is met at every
   mode and corner; no further ECO round was run to widen it.
