@@ -4,11 +4,11 @@ SIGNOFF_CONFIG := signoff/datr.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-signoff ci-eco ci-early
+.PHONY: ci ci-signoff ci-early
 
 # The sign-off checks, the unit checks, the mutant proofs and the flow run
 # side by side
-ci: cases-check xcheck unit-checks mutant-proofs ci-signoff ci-eco ci-flow ci-early
+ci: cases-check xcheck unit-checks mutant-proofs ci-signoff ci-flow ci-early
 	@echo "ci: all steps passed"
 
 ci-signoff:
@@ -18,10 +18,3 @@ ci-signoff:
 ci-early: ci-flow
 	@echo "ci: signoff run --early on the globally placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_global_place.odb
-
-# The release 1.2 ECO's sources: the patched RTL and bench. Its coverage and
-# mutants run in make signoff, which keeps CI near 20 minutes.
-ECO_CI_CHECKS ?= lock,design,bench
-ci-eco: eco-source
-	@echo "ci: signoff run --only $(ECO_CI_CHECKS) on the ECO configuration"
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_CI_CHECKS) --out build/signoff/datr_eco_ci

@@ -1,9 +1,20 @@
-# Functional ECO of release 1.2: the SLIPS register on the base database
+# Functional ECO on a base database: the patched RTL is synthesized and its
+# changed register cones are copied into the base's final database. Release
+# 1.2 was built so (eco/slips.patch, signoff/datr_eco.toml and its frozen
+# table, at the commit that the README names); those files no longer apply to
+# the head's RTL and are not part of it. A later ECO names its own:
+#   make eco-checks ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/datr_NAME.toml ECO_FROZEN=signoff/datr_NAME.frozen.toml
 
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCH := eco/slips.patch
-ECO_CONFIG := signoff/datr_eco.toml
+ECO_PATCH ?=
+ECO_CONFIG ?=
+ECO_FROZEN ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(and $(ECO_PATCH),$(ECO_CONFIG),$(ECO_FROZEN)),)
+$(error eco: give ECO_PATCH, ECO_CONFIG and ECO_FROZEN; the head has no ECO of its own)
+endif
+endif
 ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json ECO_BASE=$(BUILD)
 
 .PHONY: eco-source eco-synth eco-layout eco-layout-image eco-views eco-frozen eco-frozen-check eco-signoff-run eco-own-checks eco-xcheck \
@@ -39,7 +50,6 @@ eco-views: eco-layout
 
 # Write the frozen table from the cones that the ECO stage changed, or
 # compare the committed one with them
-ECO_FROZEN := signoff/datr_eco.frozen.toml
 eco-frozen: eco-layout
 	python3 eco/frozen.py --cones $(ECO_BUILD)/cones.json --start $(BUILD)/final.odb --out $(ECO_FROZEN)
 

@@ -1,17 +1,14 @@
-# Full sign-off of the base and the ECO, run outside CI
+# Full sign-off, run outside CI
 
 .PHONY: signoff signoff-base signoff-run check-floorplan-final
 
-# Build the base through GDS and its views, then check the base while the ECO
-# is built on it, check the ECO, and compare its clock trees with the base's.
-# Each check runs even after another has failed, so that one run lists every
-# miss, and the target fails at the end if any did.
+# Build the layout through GDS and its views, then run the sign-off command
+# and every own check on it. Each check runs even after another has failed,
+# so that one run lists every miss, and the target fails at the end if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the base layout or its views could not be built"; exit 1; }
-	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse -k signoff-base eco-checks; status=$$?; \
-	$(MAKE) --no-print-directory eco-clock-compare || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
-	echo "signoff: PASS, every step of the base and the ECO passed"
+	@$(MAKE) --no-print-directory gds views || { echo "signoff: FAIL, the layout or its views could not be built"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-base || { echo "signoff: FAIL, see the lines above"; exit 1; }
+	@echo "signoff: PASS, every step passed"
 
 signoff-base:
 	@failed=""; \

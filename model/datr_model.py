@@ -31,6 +31,8 @@ OUTPUT_RANGE = (-128, 127)
 INTEG_RANGE = (-32768, 32767)
 CORR_RANGE = (-65536, 65535)
 SLIP_SUM_RANGE = (-524288, 524287)
+SLIP_COUNT_LIMIT = 255
+PASS_FILL_CYCLES = 22
 
 
 def ceil_div(numerator, denominator):
@@ -84,6 +86,16 @@ def output_beats(length):
 
 def group_count(length, lanes):
     return ceil_div(length, lanes)
+
+
+def pass_cycles(length, lanes):
+    """Exact pass length with the decoder always ready, as "Pass length" gives it for P = 5."""
+    groups = group_count(length, lanes)
+    cycles = groups + PASS_FILL_CYCLES
+    # The last group writes a second beat when it completes one and starts another
+    if OUTPUTS_PER_BEAT * ((lanes * (groups - 1)) // OUTPUTS_PER_BEAT + 1) < length:
+        cycles += 1
+    return cycles
 
 
 # Register fields
@@ -213,6 +225,13 @@ class PassResult:
     @property
     def slips(self):
         return self.counts["slips_up"] + self.counts["slips_down"]
+
+    @property
+    def slips_register(self):
+        """SLIPS after the pass: DELETED (+NOM) in bits 7:0 and INSERTED (-NOM) in 15:8, each saturated."""
+        deleted = min(self.counts["slips_up"], SLIP_COUNT_LIMIT)
+        inserted = min(self.counts["slips_down"], SLIP_COUNT_LIMIT)
+        return inserted << 8 | deleted
 
 
 def run_pass(lanes, length, samples, soft, loop_gains=LOOP_GAINS_RESET, slip=SLIP_RESET, table=None):
@@ -536,6 +555,35 @@ def self_test(package):
                 break
     check("zero soft set gives no correction", faults)
 
+    # Saturate both slip counts with a zero threshold
+    faults = []
+    length = 3200
+    beats = [generator.getrandbits(24) for _ in range(expected_beats(length))]
+    samples = samples_from_beats(beats)
+    soft = [generator.getrandbits(3) for _ in range(length)]
+    for lanes in (3, 4, 5):
+        result = run_pass(lanes, length, samples, soft, slip=0x80000000)
+        up = sum(1 for record in result.groups if record["slip"] > 0)
+        down = sum(1 for record in result.groups if record["slip"] < 0)
+        if (up, down) != (result.counts["slips_up"], result.counts["slips_down"]):
+            faults.append(f"P = {lanes}: counts {result.counts['slips_up']} / {result.counts['slips_down']} "
+                          f"against {up} / {down} slips in the groups")
+        if min(up, down) <= SLIP_COUNT_LIMIT:
+            faults.append(f"P = {lanes}: only {up} / {down} slips, too few to saturate")
+        elif result.slips_register != 0xFFFF:
+            faults.append(f"P = {lanes}: SLIPS 0x{result.slips_register:04X} with {up} / {down} slips")
+        result = run_pass(lanes, length, samples, soft, slip=0x00000000)
+        if result.slips_register:
+            faults.append(f"P = {lanes}: SLIPS 0x{result.slips_register:04X} with the detector disabled")
+    check("slip counts saturate at 255", faults)
+
+    # Compare the pass length with the figures of the specification
+    faults = []
+    for length, expected in ((MAX_LENGTH, 7395), (60, 35), (37, 30)):
+        if pass_cycles(length, 5) != expected:
+            faults.append(f"L = {length}: {pass_cycles(length, 5)} cycles, expected {expected}")
+    check("pass length at P = 5", faults)
+
     if failures:
         print(f"self-test: FAIL ({len(failures)} of the checks)")
         return 1
@@ -575,6 +623,8 @@ def main():
     print(f"P = {lanes}, L = {case['length']}, S = {result.captured}, groups = {len(result.groups)}, "
           f"LOOP_GAINS = 0x{loop_gains:08X}, SLIP = 0x{slip:08X}")
     print(", ".join(f"{key} = {value}" for key, value in result.counts.items()))
+    print(f"SLIPS = 0x{result.slips_register:04X}, PASS_CYCLES = {pass_cycles(case['length'], lanes)} "
+          f"with the decoder always ready")
 
     # Summarise the error over the first and last quarter
     quarter = max(1, len(result.groups) // 4)

@@ -17,6 +17,8 @@ PULSE_REACH = 8
 NOISE_RMS = 0.5
 FLIP_RATE = 0.01
 SIZE_LIMIT = 1 << 20
+OUTPUT_FIFO_BEATS = 64
+SLIP_ENABLE = 1 << 31
 
 CASES = [
     {
@@ -62,6 +64,17 @@ CASES = [
         "loop_gains": model.LOOP_GAINS_RESET,
         "slip": model.SLIP_RESET,
         "seed": 4,
+    },
+    {
+        "name": "lastslip",
+        "purpose": "one slip, in the last group, with a frame longer than the output FIFO",
+        "length": 605,
+        "offset": 0.0,
+        "phase": 0.15,
+        "amplitude": 10.0,
+        "loop_gains": model.LOOP_GAINS_RESET,
+        "slip": None,
+        "seed": 18,
     },
     {
         "name": "saturate",
@@ -119,6 +132,18 @@ def synthesize(case):
     return samples, soft, beat_count, spacing
 
 
+def last_group_slip(lanes, case, samples, soft):
+    # With LEAK 0 the slip sum of each group is its own error, and a slip changes
+    # no later group of the pass. The threshold is set to the largest sum before
+    # the last group, so that only the last group can pass it.
+    result = model.run_pass(lanes, case["length"], samples, soft, case["loop_gains"], 0)
+    sums = [record["s"] for record in result.groups]
+    threshold = max(abs(value) for value in sums[:-1])
+    if threshold > 0xFFFF:
+        threshold = 0xFFFF
+    return SLIP_ENABLE | threshold
+
+
 def quarter_means(values):
     quarter = max(1, len(values) // 4)
     return (sum(abs(value) for value in values[:quarter]) / quarter,
@@ -164,6 +189,15 @@ def purpose_faults(case, result, beat_count, statistics):
     elif name == "tiny":
         if length % result.lanes == 0:
             faults.append(f"L = {length} is a multiple of P, so no lane is masked")
+    elif name == "lastslip":
+        slipped = [record["g"] for record in result.groups if record["slip"]]
+        if slipped != [len(result.groups) - 1]:
+            faults.append(f"slips in groups {slipped[:8]}, expected only the last group {len(result.groups) - 1}")
+        if model.output_beats(length) <= OUTPUT_FIFO_BEATS:
+            faults.append(f"{model.output_beats(length)} output beats fit the {OUTPUT_FIFO_BEATS}-beat output FIFO")
+        # A command written on a clk_cfg edge lands in the last-beat cycle only when the pass length is odd
+        if model.pass_cycles(length, result.lanes) % 2 == 0:
+            faults.append(f"pass length {model.pass_cycles(length, result.lanes)} is even")
     elif name == "saturate":
         for key in ("saturated", "integ_clamp", "corr_clamp"):
             if not result.counts[key]:
@@ -182,7 +216,7 @@ def write_case(folder, case, samples, soft, beat_count, result):
         model.soft_beats(length),
         model.output_beats(length),
         len(samples),
-        result.slips,
+        result.slips_register,
     ]
     model.write_hex(prefix + "_cfg.hex", config, 8)
     model.write_hex(prefix + "_fe.hex", model.beats_from_samples(samples), 6)
@@ -215,7 +249,7 @@ def readme_text(lanes, rows):
         "   * - ``NAME_cfg.hex``",
         "     - 8",
         "     - ``SECTOR_LENGTH``, ``LOOP_GAINS``, ``SLIP``, fe beats b, soft beats K,",
-        "       output beats, captured samples 4b, slips in the pass (information only)",
+        "       output beats, captured samples 4b, ``SLIPS`` after the pass",
         "   * - ``NAME_fe.hex``",
         "     - b",
         "     - one ``fe_sample`` beat of 6 digits, sample 0 in bits 5:0; the start marker",
@@ -248,6 +282,11 @@ def readme_text(lanes, rows):
         "The phase is the position of bit 0 in samples. The timing error is the mean",
         "distance of the outputs from their bit centres, in bit periods, over the first",
         "and the last quarter of the pass.",
+        "",
+        "The ``SLIP`` value of ``lastslip`` comes from the model rather than from the table",
+        "in ``model/gen_cases.py``. With LEAK 0 the slip sum of a group is its own error,",
+        "so THRESHOLD is set to the largest sum before the last group, and only the last",
+        "group slips. Its pass length is odd, and its frame is longer than the output FIFO.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -307,6 +346,8 @@ def main():
     for case in CASES:
         name = case["name"]
         samples, soft, beat_count, spacing = synthesize(case)
+        if case["slip"] is None:
+            case = {**case, "slip": last_group_slip(lanes, case, samples, soft)}
         result = model.run_pass(lanes, case["length"], samples, soft, case["loop_gains"], case["slip"])
         statistics = {
             "esum": quarter_means([record["esum"] for record in result.groups]),
@@ -318,7 +359,8 @@ def main():
         print(f"gen_cases: {name}: L = {case['length']}, b = {beat_count} "
               f"(B = {model.expected_beats(case['length'])}, window {model.accept_window(case['length'])}), "
               f"groups = {len(result.groups)}")
-        print(f"gen_cases: {name}: slips +{counts['slips_up']} -{counts['slips_down']}, "
+        print(f"gen_cases: {name}: slips +{counts['slips_up']} -{counts['slips_down']} "
+              f"(SLIPS 0x{result.slips_register:04X}, SLIP 0x{case['slip']:08X}), "
               f"saturated {counts['saturated']}, integ clamp {counts['integ_clamp']}, "
               f"corr clamp {counts['corr_clamp']}, slip sum clamp {counts['slip_sum_clamp']}")
         print(f"gen_cases: {name}: mean |esum| {statistics['esum'][0]:.1f} -> {statistics['esum'][1]:.1f}, "

@@ -127,6 +127,7 @@ module datr #(
   logic [7:0]  status_last_tag;
   logic [19:0] status_pass_cycles;
   logic [15:0] status_captured;
+  logic [15:0] status_slips;
 
   // Capture and sample store signals
   logic         cap_enable;
@@ -179,6 +180,8 @@ module datr #(
   logic                out_space_ok;
   logic                out_frame_written;
   logic                out_busy;
+  logic [15:0]         slip_counts;
+  logic                slip_counted;
 
   datr_regs #(
     .LANES (LANES)
@@ -220,7 +223,8 @@ module datr #(
     .status_stored_tag    (status_stored_tag),
     .status_last_tag      (status_last_tag),
     .status_pass_cycles   (status_pass_cycles),
-    .status_captured      (status_captured)
+    .status_captured      (status_captured),
+    .status_slips         (status_slips)
   );
 
   datr_ctrl u_ctrl (
@@ -253,6 +257,8 @@ module datr #(
     .pass_abort           (pass_abort),
     .out_busy             (out_busy),
     .out_frame_written    (out_frame_written),
+    .slip_counts          (slip_counts),
+    .slip_counted         (slip_counted),
     .sector_length        (sector_length),
     .captured_samples     (captured_samples),
     .status_state         (status_state),
@@ -263,7 +269,8 @@ module datr #(
     .status_stored_tag    (status_stored_tag),
     .status_last_tag      (status_last_tag),
     .status_pass_cycles   (status_pass_cycles),
-    .status_captured      (status_captured)
+    .status_captured      (status_captured),
+    .status_slips         (status_slips)
   );
 
   datr_capture u_capture (
@@ -387,7 +394,9 @@ module datr #(
     .lane_offset    (lane_offset),
     .lane_carry     (lane_carry),
     .lane_phase     (lane_phase),
-    .interp_lanes   (interp_lanes)
+    .interp_lanes   (interp_lanes),
+    .slip_counts    (slip_counts),
+    .slip_counted   (slip_counted)
   );
 
   datr_output #(

@@ -30,6 +30,8 @@ module datr_ctrl (
   output logic        pass_abort,
   input  logic        out_busy,
   input  logic        out_frame_written,
+  input  logic [15:0] slip_counts,
+  input  logic        slip_counted,
   output logic [15:0] sector_length,
   output logic [15:0] captured_samples,
   output logic [2:0]  status_state,
@@ -40,7 +42,8 @@ module datr_ctrl (
   output logic [7:0]  status_stored_tag,
   output logic [7:0]  status_last_tag,
   output logic [19:0] status_pass_cycles,
-  output logic [15:0] status_captured
+  output logic [15:0] status_captured,
+  output logic [15:0] status_slips
 );
 
   localparam logic [2:0] ARMED   = 3'd0;
@@ -66,6 +69,7 @@ module datr_ctrl (
   logic        start_pending;
   logic        release_pending;
   logic        soft_ready_seen;
+  logic        pass_complete;
   logic [7:0]  stored_tag;
   logic [3:0]  command_copy;
   logic [3:0]  command_fire;
@@ -118,6 +122,7 @@ module datr_ctrl (
   logic start_pending_next;
   logic release_pending_next;
   logic soft_ready_seen_next;
+  logic slips_write;
   logic clear_now;
   logic start_now;
   logic pass_done_now;
@@ -218,6 +223,9 @@ module datr_ctrl (
 
   // Clear a local copy of the soft-set flag in the cycle of the decision, because the store's flag falls only after soft_clear reaches it.
   assign soft_ready_seen_next = dec_rst_core_n & ~clear_now & (soft_ready_seen | load_done);
+
+  // Write SLIPS once the counts of a complete pass are final, which is after the last beat is written.
+  assign slips_write = pass_complete & slip_counted;
 
   // Register the sequencer state
   logic [11:0] sequencer_now;
@@ -330,6 +338,43 @@ module datr_ctrl (
     end
   end
 
+  // Hold a complete pass until its slip counts are final, in a bank of its own so that the sequencer's clock-gate
+  // enable stays as short as before
+  logic complete_clk;
+
+  datr_clock_gate u_gate_complete (
+    .clk         (clk_core),
+    .enable      (pass_done_now | slips_write | start_now | ~core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
+    if (!core_rst_n) begin
+      pass_complete <= 1'b0;
+    end else begin
+      pass_complete <= pass_done_now | (pass_complete & ~slips_write & ~start_now);
+    end
+  end
+
+  // Record the slip counts
+  logic slips_clk;
+
+  datr_clock_gate u_gate_slips (
+    .clk         (clk_core),
+    .enable      (slips_write | ~core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (slips_clk)
+  );
+
+  always_ff @(posedge slips_clk) begin
+    if (!core_rst_n) begin
+      status_slips <= 16'h0000;
+    end else begin
+      status_slips <= slip_counts;
+    end
+  end
+
   // Raise event levels
   logic [6:0] event_now;
   logic [6:0] event_waiting;
@@ -338,7 +383,7 @@ module datr_ctrl (
 
   assign event_now[CAPTURE_DONE] = capture_accept;
   assign event_now[CAPTURE_ERROR] = capture_states & cap_error;
-  assign event_now[PASS_DONE] = pass_done_now;
+  assign event_now[PASS_DONE] = slips_write;
   assign event_now[PASS_ABORTED] = pass_aborted_now;
   assign event_now[CMD_REJECTED] = rejected;
   assign event_now[LOAD_DONE] = load_done;

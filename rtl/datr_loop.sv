@@ -26,7 +26,9 @@ module datr_loop #(
   output logic [5:0]         lane_offset,
   output logic [LANES-1:0]   lane_carry,
   output logic [5*LANES-1:0] lane_phase,
-  input  logic [8*LANES-1:0] interp_lanes
+  input  logic [8*LANES-1:0] interp_lanes,
+  output logic [15:0]        slip_counts,
+  output logic               slip_counted
 );
 
   localparam int WORD_SAMPLES = 42;
@@ -44,7 +46,7 @@ module datr_loop #(
   logic [STAGES:1] group_valid;
   logic [ERROR_STAGE:1] group_first;
   logic [OUTPUT_STAGE:1][LANES-1:0] group_mask;
-  logic [OUTPUT_STAGE:1] group_last;
+  logic [INTEG_STAGE:1] group_last;
 
   // Decide one cycle ahead, from registered state only, whether every stage advances. All stages hold together, so a stall
   // never changes the 13-group delay from a correction to the accumulator, and the outputs never depend on the stalls.
@@ -203,7 +205,7 @@ module datr_loop #(
       group_valid <= {group_valid[STAGES-1:1], issue_valid};
       group_first <= {group_first[ERROR_STAGE-1:1], first_group};
       group_mask <= {group_mask[OUTPUT_STAGE-1:1], issue_mask};
-      group_last <= {group_last[OUTPUT_STAGE-1:1], issue_last};
+      group_last <= {group_last[INTEG_STAGE-1:1], issue_last};
     end
   end
 
@@ -241,10 +243,13 @@ module datr_loop #(
     .set_loop_gains (set_loop_gains),
     .set_slip       (set_slip),
     .slip_valid     (group_valid[SLIP_STAGE]),
+    .slip_last      (group_last[INTEG_STAGE]),
     .integ_valid    (group_valid[INTEG_STAGE]),
     .step_valid     (group_valid[STAGES]),
     .error_sum      (error_sum),
-    .step           (step)
+    .step           (step),
+    .slip_counts    (slip_counts),
+    .slip_counted   (slip_counted)
   );
 
 endmodule

@@ -13,10 +13,13 @@ module datr_loop_filter #(
   input  logic [31:0]        set_slip,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic               slip_valid,
+  input  logic               slip_last,
   input  logic               integ_valid,
   input  logic               step_valid,
   input  logic signed [12:0] error_sum,
-  output logic [18:0]        step
+  output logic [18:0]        step,
+  output logic [15:0]        slip_counts,
+  output logic               slip_counted
 );
 
   localparam int NOMINAL = 73728;
@@ -218,6 +221,39 @@ module datr_loop_filter #(
       slip_sum <= slip_sum_next;
     end
   end
+
+  // Count the slips of the pass from the registered decision, one stage after the detector, because the decision
+  // itself settles late in the cycle. The flag marks the pass counted on the edge that adds the slip of its last
+  // group, so the counts are final once it is seen.
+  logic slip_count_clk;
+  logic [7:0] slip_deleted;
+  logic [7:0] slip_inserted;
+  logic [7:0] deleted_next;
+  logic [7:0] inserted_next;
+
+  datr_clock_gate u_gate_slip_count (
+    .clk         (clk_core),
+    .enable      ((advance & integ_valid) | pass_start | ~core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (slip_count_clk)
+  );
+
+  assign deleted_next = &slip_deleted ? slip_deleted : slip_deleted + 8'd1;
+  assign inserted_next = &slip_inserted ? slip_inserted : slip_inserted + 8'd1;
+
+  always_ff @(posedge slip_count_clk) begin
+    if (!core_rst_n || pass_start) begin
+      slip_deleted <= 8'd0;
+      slip_inserted <= 8'd0;
+      slip_counted <= 1'b0;
+    end else begin
+      slip_deleted <= slip_decision[1] ? deleted_next : slip_deleted;
+      slip_inserted <= slip_decision[0] ? inserted_next : slip_inserted;
+      slip_counted <= slip_counted | slip_last;
+    end
+  end
+
+  assign slip_counts = {slip_inserted, slip_deleted};
 
   // Integrate
   logic integ_clk;

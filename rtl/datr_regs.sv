@@ -45,7 +45,8 @@ module datr_regs #(
   input  logic [7:0]  status_stored_tag,
   input  logic [7:0]  status_last_tag,
   input  logic [19:0] status_pass_cycles,
-  input  logic [15:0] status_captured
+  input  logic [15:0] status_captured,
+  input  logic [15:0] status_slips
 );
 
   localparam logic [5:0] ADDR_ID            = 6'h00;
@@ -59,6 +60,7 @@ module datr_regs #(
   localparam logic [5:0] ADDR_PASS_CYCLES   = 6'h08;
   localparam logic [5:0] ADDR_LANES         = 6'h09;
   localparam logic [5:0] ADDR_CAPTURED      = 6'h0A;
+  localparam logic [5:0] ADDR_SLIPS         = 6'h0B;
 
   localparam logic [31:0] ID_VALUE     = 32'h4441_5452;
   localparam logic [15:0] LENGTH_MAX   = 16'd36864;
@@ -432,6 +434,7 @@ module datr_regs #(
       ADDR_PASS_CYCLES:   read_value = core_rst_n ? {12'h000, status_pass_cycles} : 32'h0000_0000;
       ADDR_LANES:         read_value = LANES;
       ADDR_CAPTURED:      read_value = core_rst_n ? {16'h0000, status_captured} : 32'h0000_0000;
+      ADDR_SLIPS:         read_value = core_rst_n ? {16'h0000, status_slips} : 32'h0000_0000;
       default:            read_error = 1'b1;
     endcase
   end

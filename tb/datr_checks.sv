@@ -31,7 +31,7 @@ module datr_check_loop (
   input logic        issue_valid,
   input logic [11:1] group_valid,
   input logic [6:1]  group_first,
-  input logic [7:1]  group_last
+  input logic [10:1] group_last
 );
 
   bit     armed = 1'b0;

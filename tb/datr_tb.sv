@@ -16,6 +16,7 @@ module datr_tb;
   localparam logic [7:0] ADDR_PASS_CYCLES   = 8'h20;
   localparam logic [7:0] ADDR_LANES         = 8'h24;
   localparam logic [7:0] ADDR_CAPTURED      = 8'h28;
+  localparam logic [7:0] ADDR_SLIPS         = 8'h2C;
 
   // Commands
   localparam logic [3:0] CMD_RELEASE = 4'h1;
@@ -45,6 +46,7 @@ module datr_tb;
   localparam int FULL_LENGTH  = 36864;
   localparam int PASS_FILL_CYCLES = 22;
   localparam int NOMINAL_STEP = 73728;
+  localparam int SLIP_COUNT_LIMIT = 255;
   localparam real RESET_MIN_NS = 16.0;
 
   // An ABORT or clk_core reset reaches the clk_dec side well within this many clk_core cycles.
@@ -60,6 +62,11 @@ module datr_tb;
   localparam int READY_STALLS    = 2;
   localparam int READY_LOW       = 3;
   localparam int READY_ALTERNATE = 4;
+
+  // What a pass leaves in SLIPS
+  localparam int SLIPS_KEPT   = 0;
+  localparam int SLIPS_NEW    = 1;
+  localparam int SLIPS_EITHER = 2;
 
   // Case buffers
   localparam int FE_DEPTH   = 16384;
@@ -198,6 +205,12 @@ module datr_tb;
   logic [7:0]  model_outputs [0:FULL_LENGTH-1];
   int          model_corrections [0:FULL_LENGTH-1];
   int          model_slips;
+  int          model_deleted;
+  int          model_inserted;
+  int          model_last_slip_group;
+
+  // SLIPS as the block must hold it now
+  logic [15:0] slips_now;
 
   // Front-end stream
   logic [25:0] fe_queue [$];
@@ -225,6 +238,7 @@ module datr_tb;
   realtime     out_first_present_ns;
 
   // AXI bookkeeping
+  logic [7:0] stream_address [$];
   longint axi_write_core_cycle;
   longint axi_b_core_cycle;
   longint axi_write_cfg_edge;
@@ -535,6 +549,7 @@ module datr_tb;
   function automatic void after_core_reset();
     last_tag = 0;
     stored_tag = 0;
+    slips_now = 16'h0000;
   endfunction
 
   function automatic void after_cfg_reset();
@@ -780,6 +795,7 @@ module datr_tb;
       ADDR_PASS_CYCLES: return "PASS_CYCLES";
       ADDR_LANES: return "LANES";
       ADDR_CAPTURED: return "CAPTURED";
+      ADDR_SLIPS: return "SLIPS";
       default: return $sformatf("0x%02h", address);
     endcase
   endfunction
@@ -991,9 +1007,46 @@ module datr_tb;
     end
   endtask
 
+  // Write SLIP for the next pass and follow it in the bench model
+  task automatic use_slip_setting(input logic [31:0] value);
+    case_slip = value;
+    write_register(ADDR_SLIP, value);
+    model_case_frame();
+    note($sformatf("SLIP 0x%08h for the next pass of %s, which would leave SLIPS %s", value, case_name,
+                   slips_text(32'(model_slips_value()))));
+  endtask
+
   task automatic do_set_irq_enable(input logic [6:0] value);
     write_register(ADDR_IRQ_ENABLE, {25'h0, value});
     irq_enable = value;
+  endtask
+
+  task automatic do_expect_slips(input string text);
+    logic [31:0] value;
+    read_register(ADDR_SLIPS, value);
+    check(value == {16'h0, slips_now}, $sformatf("SLIPS %s %s, expected %s", text, slips_text(value), slips_text({16'h0, slips_now})));
+  endtask
+
+  // Update the expected SLIPS for the end of a pass and compare. A pass whose end the bench cannot tell may leave either
+  // the old or the new value, but never anything else, and what it left becomes the expected value.
+  task automatic do_settle_slips(input string text, input int outcome);
+    logic [31:0] value;
+    logic [15:0] fresh;
+    fresh = model_slips_value();
+    case (outcome)
+      SLIPS_KEPT: do_expect_slips({text, " (kept)"});
+      SLIPS_NEW: begin
+        slips_now = fresh;
+        do_expect_slips({text, " (new counts)"});
+      end
+      default: begin
+        read_register(ADDR_SLIPS, value);
+        check(value == {16'h0, slips_now} || value == {16'h0, fresh},
+              $sformatf("SLIPS %s %s, either the old %s or the new %s", text, slips_text(value),
+                        slips_text({16'h0, slips_now}), slips_text({16'h0, fresh})));
+        slips_now = value[15:0];
+      end
+    endcase
   endtask
 
   // ---------------------------------------------------------------------
@@ -1001,7 +1054,7 @@ module datr_tb;
 
   function automatic void load_case(input string name);
     string base;
-    base = {"tests/cases/", name};
+    base = {"build/eco/src/tests/cases/", name};
     for (int i = 0; i < 8; i++) case_cfg[i] = 33'h1_0000_0000;
     for (int i = 0; i < FE_DEPTH; i++) case_fe[i] = 25'h100_0000;
     for (int i = 0; i < SOFT_DEPTH; i++) case_soft[i] = {1'b1, 64'h0};
@@ -1035,8 +1088,8 @@ module datr_tb;
     for (int i = 0; i < case_soft_beats; i++)
       if (case_soft[i][63] != (i == case_soft_beats - 1))
         fail($sformatf("case %s: soft beat %0d has the last mark %0b", name, i, case_soft[i][63]));
-    note($sformatf("case %s: L %0d, %0d front-end beats, %0d soft beats, %0d output beats, LOOP_GAINS 0x%08h, SLIP 0x%08h, %0d slips",
-                   name, case_length, case_beats, case_soft_beats, case_out_beats, case_gains, case_slip, case_cfg[7][31:0]));
+    note($sformatf("case %s: L %0d, %0d front-end beats, %0d soft beats, %0d output beats, LOOP_GAINS 0x%08h, SLIP 0x%08h, SLIPS %s",
+                   name, case_length, case_beats, case_soft_beats, case_out_beats, case_gains, case_slip, slips_text(case_cfg[7][31:0])));
     check_model_against_case();
   endfunction
 
@@ -1132,6 +1185,9 @@ module datr_tb;
     previous_y = 0;
     previous_d = 0;
     model_slips = 0;
+    model_deleted = 0;
+    model_inserted = 0;
+    model_last_slip_group = -1;
 
     for (int g = 0; g < groups; g++) begin
       // Interpolate and detect each lane
@@ -1164,11 +1220,27 @@ module datr_tb;
       else if (enable && slip_next < -threshold) slip_step = -NOMINAL_STEP;
       slip_sum = (slip_step != 0) ? 0 : slip_next;
       if (slip_step != 0) model_slips++;
+      if (slip_step > 0) model_deleted++;
+      if (slip_step < 0) model_inserted++;
+      if (slip_step != 0) model_last_slip_group = g;
       model_corrections[g] = corr + slip_step;
 
       // Step the accumulator with the correction from twelve groups back
       acc += longint'(lanes) * NOMINAL_STEP + ((g >= 12) ? longint'(model_corrections[g - 12]) : 0);
     end
+  endfunction
+
+  // SLIPS after a complete pass of the current case, each count saturated
+  function automatic logic [15:0] model_slips_value();
+    int deleted;
+    int inserted;
+    deleted = model_deleted > SLIP_COUNT_LIMIT ? SLIP_COUNT_LIMIT : model_deleted;
+    inserted = model_inserted > SLIP_COUNT_LIMIT ? SLIP_COUNT_LIMIT : model_inserted;
+    return {8'(inserted), 8'(deleted)};
+  endfunction
+
+  function automatic string slips_text(input logic [31:0] value);
+    return $sformatf("0x%04h (%0d deleted, %0d inserted)", value[15:0], value[7:0], value[15:8]);
   endfunction
 
   function automatic logic [63:0] model_beat(input int beat);
@@ -1190,9 +1262,9 @@ module datr_tb;
           note($sformatf("beat %0d: bench model %016h, case %016h", i, model_beat(i), case_out[i][63:0]));
         mismatches++;
       end
-    check(mismatches == 0 && model_slips == int'(case_cfg[7][31:0]),
-          $sformatf("bench model agrees with case %s on all %0d beats and its %0d slips (%0d beats differ, %0d slips)",
-                    case_name, case_out_beats, int'(case_cfg[7][31:0]), mismatches, model_slips));
+    check(mismatches == 0 && 32'(model_slips_value()) == case_cfg[7][31:0],
+          $sformatf("bench model agrees with case %s on all %0d beats and SLIPS %s (%0d beats differ, SLIPS %s)",
+                    case_name, case_out_beats, slips_text(case_cfg[7][31:0]), mismatches, slips_text(32'(model_slips_value()))));
   endfunction
 
   // Expected frame of the current case from the bench model
@@ -1220,8 +1292,8 @@ module datr_tb;
       if (zero_decisions) case_soft[i][62:0] = case_soft[i][62:0] & {21{3'b100}};
     end
     model_case_frame();
-    note($sformatf("random sector %s: L %0d, %0d beats against %0d expected, LOOP_GAINS 0x%08h, SLIP 0x%08h, %0d slips%s",
-                   case_name, length, case_beats, expected_beats, case_gains, case_slip, model_slips,
+    note($sformatf("random sector %s: L %0d, %0d beats against %0d expected, LOOP_GAINS 0x%08h, SLIP 0x%08h, SLIPS %s%s",
+                   case_name, length, case_beats, expected_beats, case_gains, case_slip, slips_text(32'(model_slips_value())),
                    choose(zero_decisions, ", every decision zero", "")));
   endfunction
 
@@ -1388,6 +1460,17 @@ module datr_tb;
           $sformatf("%s: no output beat beyond the frame (%0d beats, valid %0b)", text, out_beats.size(), dec_out_valid));
   endtask
 
+  // Exact pass length with the decoder always ready. A last group that completes one beat and starts another needs a
+  // second FIFO write, one cycle later.
+  function automatic int exact_pass_cycles();
+    int groups;
+    int exact;
+    groups = (case_length + lanes - 1) / lanes;
+    exact = groups + PASS_FILL_CYCLES;
+    if (8 * ((lanes * (groups - 1)) / 8 + 1) < case_length) exact++;
+    return exact;
+  endfunction
+
   // The pass starts after its START write and within six clk_core cycles of the B handshake.
   // With the decoder always ready, the last beat reaches the port within twelve cycles of its write.
   task automatic do_check_pass_cycles(input string text, input longint write_cycle, input longint b_cycle, input longint last_present);
@@ -1403,11 +1486,9 @@ module datr_tb;
           $sformatf("%s: PASS_CYCLES %0d agrees with the port count of %0d cycles from START to the last beat (allowed %0d to %0d)",
                     text, cycles, last_present - write_cycle, low, high));
 
-    // Compare with the exact length of a pass without stalls. A last group that completes one beat and starts
-    // another needs a second FIFO write, one cycle later.
+    // Compare with the exact length of a pass without stalls
     groups = (case_length + lanes - 1) / lanes;
-    exact = groups + PASS_FILL_CYCLES;
-    if (8 * ((lanes * (groups - 1)) / 8 + 1) < case_length) exact++;
+    exact = exact_pass_cycles();
     check(longint'(cycles) == longint'(exact),
           $sformatf("%s: PASS_CYCLES %0d is exactly %0d for L = %0d (G = %0d)", text, cycles, exact, case_length, groups));
   endtask
@@ -1431,6 +1512,7 @@ module datr_tb;
     do_wait_beats(first + case_out_beats, pass_limit_ns(mode), text);
     check_frame_exact(text, first);
     do_wait_events(EV_PASS_DONE, 2000, text);
+    do_settle_slips({"read as soon as PASS_DONE is seen after ", text}, SLIPS_NEW);
     do_expect_events(EV_PASS_DONE, {"after ", text});
     do_expect_status({"after ", text}, state_after);
     do_expect_no_more_beats(first + case_out_beats, text);
@@ -1518,7 +1600,8 @@ module datr_tb;
     STEP_RETURN_TO_ARMED,
     STEP_CHECK_RESET_VALUES,
     STEP_TAKE_PENDING_RESPONSES,
-    STEP_CHECK_AFTER_RESETS
+    STEP_CHECK_AFTER_RESETS,
+    STEP_SETTLE_SLIPS
   } step_t;
 
   bit          step_pending;
@@ -1565,6 +1648,7 @@ module datr_tb;
         STEP_CHECK_RESET_VALUES: do_check_reset_values(step_text[0]);
         STEP_TAKE_PENDING_RESPONSES: do_take_pending_responses(1'(step_argument[0]), 2'(step_argument[1]), 1'(step_argument[2]), 32'(step_argument[3]), step_text[0]);
         STEP_CHECK_AFTER_RESETS: do_check_after_resets(step_text[0], 1'(step_argument[0]), 1'(step_argument[1]), 1'(step_argument[2]), int'(step_argument[3]), int'(step_argument[4]), longint'(step_argument[5]));
+        STEP_SETTLE_SLIPS: do_settle_slips(step_text[0], int'(step_argument[0]));
         default: fail("unknown step");
       endcase
       step_pending = 1'b0;
@@ -1740,6 +1824,12 @@ module datr_tb;
     run_step(STEP_TAKE_PENDING_RESPONSES);
   endtask
 
+  task automatic settle_slips(input string text, input int outcome);
+    step_text[0] = text;
+    step_argument[0] = 64'(outcome);
+    run_step(STEP_SETTLE_SLIPS);
+  endtask
+
   task automatic check_after_resets(input string text, input bit core, input bit cfg, input bit dec,
                                     input int activity, input int first, input longint reset_cycle);
     step_text[0] = text;
@@ -1780,6 +1870,7 @@ module datr_tb;
     do_expect_register(ADDR_PASS_CYCLES, 32'h0, text);
     do_expect_register(ADDR_LANES, 32'(lanes), text);
     do_expect_register(ADDR_CAPTURED, 32'h0, text);
+    do_expect_register(ADDR_SLIPS, 32'h0, text);
     check(!cfg_irq && !dec_out_valid && !dec_soft_ready && !cfg_bvalid && !cfg_rvalid,
           $sformatf("outputs idle %s (irq %0b, out valid %0b, soft ready %0b)", text, cfg_irq, dec_out_valid, dec_soft_ready));
   endtask
@@ -1874,6 +1965,9 @@ module datr_tb;
     scan_access(1'b0, ADDR_EVENTS, 32'h0, response, value);
     check(value == 32'(EV_CAPTURE_DONE | EV_LOAD_DONE | EV_PASS_DONE),
           $sformatf("%s: EVENTS 0x%02h, expected capture, load and pass done", text, value));
+    scan_access(1'b0, ADDR_SLIPS, 32'h0, response, value);
+    check(response == OKAY && value == 32'(model_slips_value()),
+          $sformatf("%s: SLIPS %s, expected %s", text, slips_text(value), slips_text(32'(model_slips_value()))));
     repeat (2) @(posedge scan_clk);
     #DRIVE_NS;
     scan_watch = 1'b0;
@@ -1918,6 +2012,7 @@ module datr_tb;
     check_frame_exact("workload pass", first);
     last_present = out_present[first + case_out_beats - 1];
     wait_events(EV_PASS_DONE, 2000, "workload pass");
+    settle_slips("read as soon as PASS_DONE is seen after the workload pass", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the workload pass");
     expect_status("after the workload pass", FROZEN);
     expect_no_more_beats(first + case_out_beats, "workload pass");
@@ -1994,6 +2089,7 @@ module datr_tb;
           check_frame_exact(text, first);
           wait_soft_idle(case_soft_beats * 4 + 400, text);
           wait_events(EV_PASS_DONE | EV_LOAD_DONE, 2000, text);
+          settle_slips({"after ", text}, SLIPS_NEW);
           expect_events(EV_PASS_DONE | EV_LOAD_DONE, {"after ", text});
           read_status(status);
           note($sformatf("%s: the load was %s", text, choose(status[3], "kept for the next pass", "used by this pass")));
@@ -2024,11 +2120,32 @@ module datr_tb;
       wait_beats(first + case_out_beats, pass_limit_ns(READY_RANDOM), text);
       check_frame_exact(text, first);
       check(model_slips == 0, $sformatf("%s: the bench model slips %0d times", text, model_slips));
+
+      // Clear PASS_DONE between the passes, so that each one is seen before its SLIPS is read
+      wait_events(EV_PASS_DONE, 2000, text);
+      settle_slips({"after ", text}, SLIPS_NEW);
+      if (bit_index < 15) write_register(ADDR_EVENTS, {25'h0, EV_PASS_DONE});
     end
     ready_mode = READY_ALWAYS;
     wait_events(EV_PASS_DONE, 2000, "threshold passes");
     expect_events(EV_PASS_DONE | EV_LOAD_DONE, "after the threshold passes");
     expect_status("after the threshold passes", FROZEN);
+    release_sector();
+
+    // THRESHOLD 0 with LEAK 0 slips on nearly every group, about as often each way
+    note("a pass with THRESHOLD 0, long enough to saturate both slip counts");
+    make_random_case(3200, 0);
+    case_gains = 32'h0A04_0806;
+    case_slip = 32'h8000_0000;
+    model_case_frame();
+    check(model_deleted > SLIP_COUNT_LIMIT && model_inserted > SLIP_COUNT_LIMIT,
+          $sformatf("the bench model deletes %0d and inserts %0d outputs, both over 255", model_deleted, model_inserted));
+    configure_case();
+    capture_sector({case_name, " capture"});
+    freeze_sector();
+    load_soft({case_name, " soft load"});
+    run_pass("pass with THRESHOLD 0", modes[0]);
+    check(slips_now == 16'hFFFF, $sformatf("SLIPS saturates at 255 both ways (%s)", slips_text({16'h0, slips_now})));
     release_sector();
   endtask
 
@@ -2115,6 +2232,7 @@ module datr_tb;
     check_frame_exact("offset pass with a sector arriving", first);
     wait_front_end_idle();
     wait_events(EV_PASS_DONE, 2000, "offset pass");
+    settle_slips("after the offset pass with a sector arriving", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after a sector arrived during the pass");
     check(stored_tag == tag, "stored tag kept");
     expect_status("after a sector arrived during the pass", FROZEN);
@@ -2259,6 +2377,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "pass after the new load");
     check_frame_exact("pass after the new load", first);
     wait_events(EV_PASS_DONE, 2000, "pass after the new load");
+    settle_slips("after the pass that waited for its load", SLIPS_NEW);
     expect_events(EV_LOAD_DONE | EV_PASS_DONE, "after the pass that waited for its load");
     expect_status("after the pass that waited for its load", FROZEN);
     expect_no_more_beats(first + case_out_beats, "pass after the new load");
@@ -2311,6 +2430,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "saturate pass");
     check_frame_exact("saturate pass with commands", first);
     wait_events(EV_PASS_DONE, 2000, "saturate pass");
+    settle_slips("after the saturate pass with commands", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the saturate pass");
     expect_status("RELEASE taken at the end of the pass", ARMED);
 
@@ -2333,6 +2453,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "sector B pass");
     check_frame_exact("sector B pass after its own load", first);
     wait_events(EV_PASS_DONE, 2000, "sector B pass");
+    settle_slips("after the sector B pass", SLIPS_NEW);
     expect_events(EV_LOAD_DONE | EV_PASS_DONE, "after the sector B pass");
     release_sector();
 
@@ -2411,6 +2532,7 @@ module datr_tb;
     expect_register(ADDR_SECTOR_LENGTH, 32'(FULL_LENGTH), "after rst_cfg_n");
     expect_register(ADDR_LOOP_GAINS, 32'h0A04_0806, "after rst_cfg_n");
     expect_register(ADDR_SLIP, 32'h0006_2000, "after rst_cfg_n");
+    settle_slips("through rst_cfg_n", SLIPS_KEPT);
     configure_case();
     freeze_sector();
     load_soft("load after rst_cfg_n");
@@ -2440,7 +2562,11 @@ module datr_tb;
     read_register(ADDR_PASS_CYCLES, cycles);
     check(cycles != 0, $sformatf("PASS_CYCLES %0d after a complete pass", cycles));
 
+    // The aborted passes below run with a SLIP setting whose counts differ in both fields, so that a write of SLIPS
+    // by an aborted pass cannot go unseen.
     note("ABORT while a beat is presented with dec_out_ready low");
+    use_slip_setting(32'h8006_0800);
+    check(model_slips_value() != slips_now, "the pass to be aborted would change SLIPS");
     load_soft("soft load before ABORT");
     first = out_beats.size();
     ready_mode = READY_LOW;
@@ -2457,6 +2583,8 @@ module datr_tb;
     dec_wait(200);
     check(dec_out_valid && dec_out_data == presented && out_beats.size() == first, "the presented beat holds while ready is low");
     expect_register(ADDR_PASS_CYCLES, cycles, "(unchanged by the aborted pass)");
+    settle_slips("after ABORT", SLIPS_KEPT);
+    use_slip_setting(case_cfg[2][31:0]);
 
     note("START waits until the aborted frame is complete");
     push_load();
@@ -2472,6 +2600,7 @@ module datr_tb;
     check_frame_aborted("frame after ABORT", first, abort_cycle);
     check_frame_exact("pass that waited for the aborted frame", first + case_out_beats);
     wait_events(EV_PASS_DONE, 2000, "pass after the aborted one");
+    settle_slips("after the pass that waited for the aborted frame", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the pass that waited for the aborted frame");
     expect_no_more_beats(first + 2 * case_out_beats, "aborted frame and the next");
     expect_status("after the pass that waited for the aborted frame", FROZEN);
@@ -2493,6 +2622,7 @@ module datr_tb;
     check_frame_aborted("frame ended by ABORT", first, abort_cycle);
     check_frame_exact("next frame after ABORT and START", first + case_out_beats);
     wait_events(EV_PASS_DONE, 2000, "pass after ABORT and START");
+    settle_slips("after ABORT, START and the next pass", SLIPS_NEW);
     expect_events(EV_PASS_ABORTED | EV_LOAD_DONE | EV_PASS_DONE, "after ABORT, START and the next pass");
     expect_no_more_beats(first + 2 * case_out_beats, "ABORT then START");
 
@@ -2510,9 +2640,11 @@ module datr_tb;
     check_frame_aborted("frame ended by ABORT with START", first, abort_cycle);
     check_frame_exact("frame started by ABORT with START", first + case_out_beats);
     wait_events(EV_PASS_DONE, 2000, "pass after ABORT with START");
+    settle_slips("after ABORT with START and the next pass", SLIPS_NEW);
     expect_events(EV_PASS_ABORTED | EV_LOAD_DONE | EV_PASS_DONE, "after ABORT with START");
 
     note("RELEASE during a pass, then ABORT");
+    use_slip_setting(32'h8006_0800);
     load_soft("soft load before RELEASE and ABORT");
     first = out_beats.size();
     ready_mode = READY_LOW;
@@ -2522,6 +2654,8 @@ module datr_tb;
     command(CMD_ABORT, 0, OKAY, 1'b0);
     abort_cycle = axi_b_core_cycle;
     wait_events(EV_PASS_ABORTED, 200, "ABORT after RELEASE");
+    settle_slips("after RELEASE and ABORT", SLIPS_KEPT);
+    use_slip_setting(case_cfg[2][31:0]);
     expect_events(EV_PASS_ABORTED, "after RELEASE and ABORT");
     expect_status("RELEASE taken when ABORT ends the pass", ARMED, 1'b0, 1'b0, 1'b1);
     ready_mode = READY_ALWAYS;
@@ -2545,11 +2679,15 @@ module datr_tb;
     cfg_wait(8);
     expect_register(ADDR_STATUS, 32'h0000_0040, "during rst_core_n");
     expect_register(ADDR_CAPTURED, 32'h0, "during rst_core_n, with no sector held");
+    expect_register(ADDR_SLIPS, 32'h0, "during rst_core_n");
+    expect_register(ADDR_PASS_CYCLES, 32'h0, "during rst_core_n");
     expect_write_response(ADDR_CONTROL, {16'h0, 8'(stored_tag), 4'h0, CMD_START}, 4'hF, SLVERR, "during rst_core_n");
     wait_resets_released();
     after_core_reset();
     core_wait(20);
     check(dec_out_valid && dec_out_data == presented && out_beats.size() == first, "the presented beat holds through rst_core_n");
+    settle_slips("after rst_core_n", SLIPS_KEPT);
+    expect_register(ADDR_PASS_CYCLES, 32'h0, "after rst_core_n");
     expect_status("after rst_core_n with the frame unfinished", ARMED, 1'b0, 1'b0, 1'b1);
     expect_events(7'h00, "after rst_core_n (no command fires, PASS_ABORTED optional)", EV_PASS_ABORTED);
     ready_mode = READY_RANDOM;
@@ -2561,6 +2699,7 @@ module datr_tb;
     check_frame_aborted("frame ended by rst_core_n", first, abort_cycle);
     check_frame_exact("first frame after rst_core_n", first + case_out_beats);
     wait_events(EV_PASS_DONE, 2000, "pass after rst_core_n");
+    settle_slips("after the pass that follows rst_core_n", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the pass that follows rst_core_n");
     expect_no_more_beats(first + 2 * case_out_beats, "rst_core_n");
 
@@ -2582,6 +2721,7 @@ module datr_tb;
     span = int'(out_present[first + case_out_beats - 1] - b_cycle);
     note($sformatf("last beat at the port %0d clk_core cycles after the START response", span));
     wait_events(EV_PASS_DONE, 2000, "sweep reference");
+    settle_slips("after the sweep reference", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the sweep reference");
     for (int step = 0; step < 8; step++) begin
       delay = span - 20 + 2 * step;
@@ -2599,10 +2739,110 @@ module datr_tb;
       read_register(ADDR_EVENTS, events);
       check(events == 32'(EV_PASS_DONE) || events == 32'(EV_PASS_ABORTED),
             $sformatf("%s: EVENTS 0x%02h shows the pass done or aborted", text, events));
+      settle_slips(text, events == 32'(EV_PASS_DONE) ? SLIPS_NEW : SLIPS_KEPT);
       write_register(ADDR_EVENTS, events);
     end
     load_soft("soft load after the ABORT sweep");
     run_pass("pass after the ABORT sweep", READY_ALWAYS);
+
+    note("a pass whose only slip is in its last group");
+    release_sector();
+    load_case("lastslip");
+    configure_case();
+    capture_sector("lastslip capture");
+    freeze_sector();
+    check(model_slips == 1 && model_last_slip_group == (case_length + lanes - 1) / lanes - 1,
+          $sformatf("the bench model slips %0d times, last in group %0d of %0d", model_slips, model_last_slip_group,
+                    (case_length + lanes - 1) / lanes));
+    load_soft("lastslip soft load");
+    run_pass("lastslip pass", READY_ALWAYS);
+
+    // Sweep an odd pass length, then an even one
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      if (sweep == 1) begin
+        release_sector();
+        load_case("saturate");
+        configure_case();
+        capture_sector("saturate capture for the even pass length");
+        freeze_sector();
+      end
+      sweep_abort_end(sweep == 0 ? case_cfg[2][31:0] : 32'h8006_0800);
+    end
+  endtask
+
+  // ABORT across the last beat of a pass, one cycle at a time. START and ABORT cross into clk_core on the same path, so
+  // an ABORT written d cycles after START reaches the sequencer d cycles after it. START becomes pending in the cycle
+  // after it arrives and the pass starts in the next, so cycle 1 of PASS comes two cycles after START arrives and an
+  // ABORT written N + 1 cycles after START meets the last beat of a pass of N cycles. Writes land on clk_cfg edges
+  // only, so d is even, and a case with an odd N and one with an even N are needed to reach every cycle.
+  task automatic sweep_abort_end(input logic [31:0] slip_setting);
+    int          exact;
+    int          first;
+    longint      start_cycle;
+    longint      target;
+    logic [31:0] reference_cycles;
+    logic [31:0] events;
+    bit          done;
+    string       text;
+
+    exact = exact_pass_cycles();
+    note($sformatf("ABORT swept across the last beat of %s, whose pass takes exactly %0d cycles", case_name, exact));
+    for (int offset = -6 + (exact + 1) % 2; offset < 6; offset += 2) begin
+      text = $sformatf("%s, ABORT written %0d cycles after START (last-beat cycle %s%0d)", case_name, exact + 1 + offset,
+                       choose(offset < 0, "-", "+"), offset < 0 ? -offset : offset);
+      note(text);
+
+      // Leave SLIPS at zero and PASS_CYCLES above N, so that both values of the swept pass differ from the old ones
+      use_slip_setting(slip_setting & 32'h7FFF_FFFF);
+      load_soft({text, ": reference load"});
+      first = out_beats.size();
+      ready_mode = READY_LOW;
+      command(CMD_START, 0, OKAY, 1'b0);
+      core_wait(2 * exact);
+      ready_mode = READY_ALWAYS;
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), {text, ": reference pass"});
+      check_frame_exact({text, ": reference pass"}, first);
+      wait_events(EV_PASS_DONE, 2000, {text, ": reference pass"});
+      settle_slips({"after the reference pass of ", text}, SLIPS_NEW);
+      expect_events(EV_PASS_DONE, {"after the reference pass of ", text});
+      read_register(ADDR_PASS_CYCLES, reference_cycles);
+      check(reference_cycles > exact, $sformatf("%s: the decoder stretches the reference pass to %0d cycles", text, reference_cycles));
+
+      // Write ABORT so that it is taken on the planned clk_cfg edge
+      use_slip_setting(slip_setting);
+      load_soft({text, ": load"});
+      first = out_beats.size();
+      command(CMD_START, 0, OKAY, 1'b0);
+      start_cycle = axi_write_core_cycle;
+      target = start_cycle + exact + 1 + offset;
+      while (core_cycle < target - 3) @(posedge clk_core);
+      #DRIVE_NS;
+      command(CMD_ABORT, 0, OKAY, 1'b0);
+      check(axi_write_core_cycle - start_cycle == longint'(exact + 1 + offset),
+            $sformatf("%s: ABORT taken %0d cycles after START", text, axi_write_core_cycle - start_cycle));
+
+      // Check the outcome against the cycle of the last beat
+      wait_output_quiet(text);
+      read_register(ADDR_EVENTS, events);
+      done = events == 32'(EV_PASS_DONE);
+      note($sformatf("%s: EVENTS 0x%02h, the pass %s", text, events, choose(done, "completed", "was aborted")));
+      check(events == 32'(EV_PASS_DONE) || events == 32'(EV_PASS_ABORTED),
+            $sformatf("%s: EVENTS 0x%02h shows the pass done or aborted", text, events));
+      check(done == (offset >= 0), $sformatf("%s: the pass is %s", text,
+                                             choose(offset >= 0, "complete, since the ABORT comes in or after the last-beat cycle",
+                                                    "aborted, since the ABORT comes before the last-beat cycle")));
+      if (done) begin
+        check_frame_exact(text, first);
+        settle_slips({"after ", text}, SLIPS_NEW);
+        expect_register(ADDR_PASS_CYCLES, 32'(exact), {"after ", text});
+      end else begin
+        check_frame_aborted(text, first, axi_b_core_cycle);
+        settle_slips({"after ", text}, SLIPS_KEPT);
+        expect_register(ADDR_PASS_CYCLES, reference_cycles, {"(unchanged) after ", text});
+      end
+      write_register(ADDR_EVENTS, events);
+      expect_status({"after ", text}, FROZEN);
+    end
   endtask
 
   // Pending AXI responses
@@ -2637,6 +2877,11 @@ module datr_tb;
     logic [63:0] presented;
     longint      reset_cycle;
     real         length;
+    int          exact;
+    longint      start_cycle;
+    logic [31:0] events;
+    logic [31:0] reference_cycles;
+    string       text;
 
     load_case("slip");
     configure_case();
@@ -2662,6 +2907,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_RANDOM), "pass across rst_cfg_n");
     check_frame_exact("pass across rst_cfg_n", first);
     wait_events(EV_PASS_DONE, 2000, "pass across rst_cfg_n");
+    settle_slips("after a pass across rst_cfg_n", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after a pass across rst_cfg_n (no command fired)");
     expect_status("after a pass across rst_cfg_n", FROZEN);
     expect_register(ADDR_IRQ_ENABLE, 32'h0, "after rst_cfg_n");
@@ -2670,11 +2916,14 @@ module datr_tb;
     expect_register(ADDR_SLIP, 32'h0006_2000, "after rst_cfg_n");
 
     note("AXI write in the first clk_cfg cycle after rst_cfg_n");
+    read_register(ADDR_PASS_CYCLES, value);
     start_resets(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
     wait_resets_released();
     after_cfg_reset();
     set_irq_enable(7'h7F);
     expect_register(ADDR_IRQ_ENABLE, 32'h7F, "(written in the first cycle after rst_cfg_n)");
+    expect_register(ADDR_PASS_CYCLES, value, "(kept through rst_cfg_n)");
+    settle_slips("through rst_cfg_n", SLIPS_KEPT);
     configure_case();
 
     note("rst_core_n alone in the middle of a pass, after every command has toggled once");
@@ -2705,6 +2954,7 @@ module datr_tb;
     check(bresp == OKAY || bresp == SLVERR, "START after rst_core_n answered OKAY or SLVERR");
     after_core_reset();
     wait_front_end_idle();
+    settle_slips("after rst_core_n in a pass", SLIPS_KEPT);
     core_wait(40);
     check(dec_out_valid && dec_out_data == presented && out_beats.size() == first, "the presented beat holds through rst_core_n");
     dec_wait(200);
@@ -2729,6 +2979,7 @@ module datr_tb;
     full_flow("after rst_core_n", READY_RANDOM);
 
     note("rst_dec_n alone in the middle of a pass, with the next load offered");
+    use_slip_setting(32'h8006_0800);
     load_soft("soft load before rst_dec_n");
     ready_mode = READY_RANDOM;
     command(CMD_START, 0, OKAY, 1'b0);
@@ -2741,6 +2992,8 @@ module datr_tb;
     wait_resets_released();
     wait_events(EV_PASS_ABORTED | EV_LOAD_DONE, 2000, "rst_dec_n");
     expect_events(EV_PASS_ABORTED | EV_LOAD_DONE, "after rst_dec_n in a pass, with the load taken after it");
+    settle_slips("after rst_dec_n in a pass", SLIPS_KEPT);
+    use_slip_setting(case_cfg[2][31:0]);
     check(out_beats.size() == count && !dec_out_valid, "the frame is dropped by rst_dec_n");
     expect_status("after rst_dec_n: sector kept, new load stored", FROZEN, 1'b1);
     expect_register(ADDR_CAPTURED, 32'(case_samples), "after rst_dec_n");
@@ -2770,11 +3023,13 @@ module datr_tb;
     after_core_reset();
     wait_soft_idle(case_soft_beats * 4 + 400, "rest of a load cut by rst_core_n");
     check(soft_taken - taken == case_soft_beats, "the rest of a load cut by rst_core_n is taken and dropped");
+    settle_slips("after rst_core_n in a load", SLIPS_KEPT);
     expect_events(7'h00, "after a load cut by rst_core_n");
     expect_status("after a load cut by rst_core_n", ARMED);
     full_flow("after a load cut by rst_core_n", READY_ALWAYS);
 
     note("rst_dec_n alone with every handshake stalled");
+    use_slip_setting(32'h8006_0800);
     load_soft("soft load before the stalled rst_dec_n");
     ready_mode = READY_LOW;
     command(CMD_START, 0, OKAY, 1'b0);
@@ -2791,6 +3046,8 @@ module datr_tb;
     ready_mode = READY_ALWAYS;
     wait_events(EV_PASS_ABORTED | EV_LOAD_DONE, 2000, "stalled rst_dec_n");
     expect_events(EV_PASS_ABORTED | EV_LOAD_DONE, "after the stalled rst_dec_n");
+    settle_slips("after the stalled rst_dec_n", SLIPS_KEPT);
+    use_slip_setting(case_cfg[2][31:0]);
     check(out_beats.size() == count && !dec_out_valid, "no beat after the stalled rst_dec_n");
     run_pass("pass after the stalled rst_dec_n", READY_ALWAYS);
 
@@ -2813,6 +3070,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "pass across the stalled rst_cfg_n");
     check_frame_exact("pass across the stalled rst_cfg_n", first);
     wait_events(EV_PASS_DONE, 2000, "pass across the stalled rst_cfg_n");
+    settle_slips("after the pass across the stalled rst_cfg_n", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the stalled rst_cfg_n");
     expect_status("after the stalled rst_cfg_n", FROZEN);
 
@@ -2837,9 +3095,98 @@ module datr_tb;
     ready_mode = READY_ALWAYS;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "frame ended by the stalled rst_core_n");
     check_frame_aborted("frame ended by the stalled rst_core_n", first, reset_cycle);
+    settle_slips("after the stalled rst_core_n", SLIPS_KEPT);
     expect_events(7'h00, "after the stalled rst_core_n", EV_PASS_ABORTED);
     expect_status("after the stalled rst_core_n", ARMED);
     full_flow("after the stalled rst_core_n", READY_ALWAYS);
+
+    // Cycle 1 of a pass comes about five cycles after its START write, so the last beat and the SLIPS update fall about
+    // N + 4 to N + 6 cycles after it. A reset asserted N + 1 to N + 7 cycles after the write reaches each domain on both
+    // sides of them.
+    note("rst_core_n alone around the SLIPS update");
+    release_sector();
+    load_case("lastslip");
+    configure_case();
+    exact = exact_pass_cycles();
+    for (int step = 1; step <= 7; step++) begin
+      text = $sformatf("rst_core_n asserted %0d cycles after START", exact + step);
+      note(text);
+      capture_sector({text, ": capture"});
+      freeze_sector();
+      load_soft({text, ": first load"});
+      run_pass({text, ": pass that sets SLIPS"}, READY_ALWAYS);
+      load_soft({text, ": load"});
+      first = out_beats.size();
+      command(CMD_START, 0, OKAY, 1'b0);
+      start_cycle = axi_write_core_cycle;
+      while (core_cycle < start_cycle + exact + step) @(posedge clk_core);
+      #0.3;
+      reset_cycle = core_cycle;
+      start_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS + 4.0);
+      cfg_wait(5);
+      expect_register(ADDR_SLIPS, 32'h0, {"during ", text});
+      expect_register(ADDR_PASS_CYCLES, 32'h0, {"during ", text});
+      wait_resets_released();
+      after_core_reset();
+      wait_output_quiet(text);
+      check(out_beats.size() - first == case_out_beats, $sformatf("%s: the frame is completed (%0d beats)", text, out_beats.size() - first));
+      check_frame_aborted(text, first, reset_cycle);
+      read_register(ADDR_EVENTS, events);
+      note($sformatf("%s: EVENTS 0x%02h", text, events));
+      check((events[6:0] & ~(EV_PASS_DONE | EV_PASS_ABORTED)) == 0, $sformatf("%s: no event but PASS_DONE or PASS_ABORTED", text));
+      if (events != 0) write_register(ADDR_EVENTS, events);
+      settle_slips({"after ", text}, SLIPS_KEPT);
+      expect_register(ADDR_PASS_CYCLES, 32'h0, {"after ", text});
+      expect_status({"after ", text}, ARMED);
+    end
+
+    note("rst_cfg_n alone around the SLIPS update");
+    capture_sector("lastslip capture for rst_cfg_n");
+    freeze_sector();
+    for (int step = 1; step <= 7; step++) begin
+      text = $sformatf("rst_cfg_n asserted %0d cycles after START", exact + step);
+      note(text);
+
+      // Leave SLIPS at zero and PASS_CYCLES above N first
+      use_slip_setting(case_cfg[2][31:0] & 32'h7FFF_FFFF);
+      load_soft({text, ": reference load"});
+      first = out_beats.size();
+      ready_mode = READY_LOW;
+      command(CMD_START, 0, OKAY, 1'b0);
+      core_wait(2 * exact);
+      ready_mode = READY_ALWAYS;
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), {text, ": reference pass"});
+      check_frame_exact({text, ": reference pass"}, first);
+      wait_events(EV_PASS_DONE, 2000, {text, ": reference pass"});
+      settle_slips({"after the reference pass of ", text}, SLIPS_NEW);
+      expect_events(EV_PASS_DONE, {"after the reference pass of ", text});
+      read_register(ADDR_PASS_CYCLES, reference_cycles);
+      check(reference_cycles > exact, $sformatf("%s: the decoder stretches the reference pass to %0d cycles", text, reference_cycles));
+
+      // Reset the register file as the pass ends, which must not touch the pass or what it records
+      use_slip_setting(case_cfg[2][31:0]);
+      load_soft({text, ": load"});
+      first = out_beats.size();
+      command(CMD_START, 0, OKAY, 1'b0);
+      start_cycle = axi_write_core_cycle;
+      while (core_cycle < start_cycle + exact + step) @(posedge clk_core);
+      #0.3;
+      start_resets(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
+      wait_resets_released();
+      after_cfg_reset();
+      settle_slips({"read in the first cycle after ", text}, SLIPS_NEW);
+      expect_register(ADDR_PASS_CYCLES, 32'(exact), {"after ", text});
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), text);
+      check_frame_exact(text, first);
+      core_wait(12);
+      read_register(ADDR_EVENTS, events);
+      note($sformatf("%s: EVENTS 0x%02h", text, events));
+      check(events == 0 || events == 32'(EV_PASS_DONE), $sformatf("%s: PASS_DONE at most, reported if it came during the reset", text));
+      if (events != 0) write_register(ADDR_EVENTS, events);
+      expect_status({"after ", text}, FROZEN);
+      configure_case();
+      set_irq_enable(7'h7F);
+    end
   endtask
 
   // Check the state after a reset whose domains are given, and bring the block back to ARMED.
@@ -2847,6 +3194,7 @@ module datr_tb;
   task automatic do_check_after_resets(input string text, input bit core, input bit cfg, input bit dec,
                                     input int activity, input int first, input longint reset_cycle);
     logic [31:0] status;
+    logic [31:0] events;
     int          beats;
 
     if (core) after_core_reset();
@@ -2886,6 +3234,19 @@ module datr_tb;
       end
     end else begin
       check(beats == 0, $sformatf("%s: no output beat", text));
+    end
+
+    // SLIPS after the reset. A clk_dec reset may meet the end of the pass, and EVENTS tells which came first unless
+    // rst_cfg_n cleared it too.
+    if (core || !(activity == 2 || activity == 3)) begin
+      do_settle_slips({"after ", text}, SLIPS_KEPT);
+    end else if (!dec) begin
+      do_settle_slips({"after ", text}, SLIPS_NEW);
+    end else if (!cfg) begin
+      read_register(ADDR_EVENTS, events);
+      do_settle_slips({"after ", text}, events[2] ? SLIPS_NEW : (events[3] ? SLIPS_KEPT : SLIPS_EITHER));
+    end else begin
+      do_settle_slips({"after ", text}, SLIPS_EITHER);
     end
 
     // Capture and load outcomes when only other domains were reset
@@ -3000,6 +3361,13 @@ module datr_tb;
     logic [1:0]  rresp;
     logic [31:0] rdata;
     string   text;
+    int      exact;
+    int      delay;
+    int      first_abort;
+    int      last_abort;
+    bit      aborted;
+    bit      done;
+    logic [31:0] reference_cycles;
 
     load_case("tiny");
     configure_case();
@@ -3031,6 +3399,7 @@ module datr_tb;
           check(status[7:0] == FROZEN && status[15:8] == 8'(stored_tag),
                 $sformatf("%s: FROZEN with the sector kept, no soft set, no load (STATUS 0x%08h)", text, status));
         expect_events(7'h00, {text, " (LOAD_DONE optional)"}, EV_LOAD_DONE);
+        settle_slips({"after ", text}, SLIPS_KEPT);
         if (core) begin
           capture_sector({text, ": capture after"});
           freeze_sector();
@@ -3053,6 +3422,7 @@ module datr_tb;
     wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), "latency reference");
     check_frame_exact("latency reference", first);
     wait_events(EV_PASS_DONE, 2000, "latency reference");
+    settle_slips("after the latency reference", SLIPS_NEW);
     expect_events(EV_PASS_DONE, "after the latency reference");
     note($sformatf("first output beat at the port %0.3f ns after the START response", latency));
     for (int kind = 0; kind < 2; kind++) begin
@@ -3076,11 +3446,13 @@ module datr_tb;
           check(beats == case_out_beats, $sformatf("%s: the frame is completed (%0d beats)", text, beats));
           if (beats == case_out_beats) check_frame_aborted(text, first, reset_cycle);
           check((events[6:0] & ~(EV_PASS_ABORTED | EV_PASS_DONE)) == 0, $sformatf("%s: EVENTS 0x%02h", text, events));
+          settle_slips({"after ", text}, SLIPS_KEPT);
           expect_status({text, ": after"}, ARMED);
         end else begin
           check(beats < case_out_beats, $sformatf("%s: the frame is dropped (%0d beats)", text, beats));
           check(events[6:0] == EV_PASS_ABORTED || events[6:0] == EV_PASS_DONE,
                 $sformatf("%s: EVENTS 0x%02h shows the pass done or aborted", text, events));
+          settle_slips({"after ", text}, events[6:0] == EV_PASS_DONE ? SLIPS_NEW : SLIPS_KEPT);
           expect_status({text, ": after"}, FROZEN);
         end
         write_register(ADDR_EVENTS, events);
@@ -3135,13 +3507,16 @@ module datr_tb;
           if (beats == case_out_beats) check_frame_aborted(text, first, reset_cycle);
           check((events[6:0] & ~(EV_PASS_ABORTED | EV_PASS_DONE)) == 0, $sformatf("%s: no command fired after the reset", text));
           check(status[2:0] == ARMED && status[4] == 1'b0, $sformatf("%s: ARMED, no START pending", text));
+          settle_slips({"after ", text}, SLIPS_KEPT);
         end else if (beats == 0) begin
           check(events[6:0] == 0 && status[2:0] == FROZEN && status[4] == 1'b0 && status[15:8] == 8'(stored_tag),
                 $sformatf("%s: START lost, nothing else fired", text));
+          settle_slips({"after ", text}, SLIPS_KEPT);
         end else begin
           check(beats == case_out_beats && events[6:0] == EV_PASS_DONE && status[2:0] == FROZEN && status[15:8] == 8'(stored_tag),
                 $sformatf("%s: START taken once, nothing else fired", text));
           check_frame_exact(text, first);
+          settle_slips({"after ", text}, SLIPS_NEW);
         end
         if (events[6:0] != 0) write_register(ADDR_EVENTS, events);
         if (!core) begin
@@ -3155,6 +3530,109 @@ module datr_tb;
         run_pass({text, ": pass after"}, READY_ALWAYS);
       end
     end
+
+    // rst_dec_n one clk_core cycle at a time, first across the start of a pass and then across its last beat. A reset
+    // that reaches the sequencer in the cycle that would start the pass keeps it from starting, and one that reaches it
+    // in any cycle from cycle 1 to the last-beat cycle N aborts it. The first aborting step and the last are therefore
+    // N - 1 steps apart, whatever the latency of the START write and of the synchronizer.
+    note("rst_dec_n swept across the start and the last beat of a lastslip pass");
+    release_sector();
+    load_case("lastslip");
+    configure_case();
+    capture_sector("lastslip capture for the rst_dec_n sweep");
+    freeze_sector();
+    load_soft("lastslip load before the sweep");
+    run_pass("lastslip pass before the sweep", READY_ALWAYS);
+    exact = exact_pass_cycles();
+    first_abort = -1;
+    last_abort = -1;
+    for (int step = 0; step < 18; step++) begin
+      if (step < 9) begin
+        delay = step;
+      end else begin
+        if (first_abort < 0) begin
+          fail("no step across the start of the pass aborted it");
+          break;
+        end
+        delay = first_abort + exact - 1 - 4 + (step - 9);
+      end
+      text = $sformatf("rst_dec_n asserted %0d cycles after the START write", delay);
+      note(text);
+
+      // Leave SLIPS at zero and PASS_CYCLES above N before a step at the end
+      if (step >= 9) begin
+        use_slip_setting(case_cfg[2][31:0] & 32'h7FFF_FFFF);
+        load_soft({text, ": reference load"});
+        first = out_beats.size();
+        ready_mode = READY_LOW;
+        command(CMD_START, 0, OKAY, 1'b0);
+        core_wait(2 * exact);
+        ready_mode = READY_ALWAYS;
+        wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), {text, ": reference pass"});
+        check_frame_exact({text, ": reference pass"}, first);
+        wait_events(EV_PASS_DONE, 2000, {text, ": reference pass"});
+        settle_slips({"after the reference pass of ", text}, SLIPS_NEW);
+        expect_events(EV_PASS_DONE, {"after the reference pass of ", text});
+        use_slip_setting(case_cfg[2][31:0]);
+      end
+      read_register(ADDR_PASS_CYCLES, reference_cycles);
+
+      // Assert the reset a set number of cycles after the clk_cfg edge that takes the START write
+      load_soft({text, ": load"});
+      first = out_beats.size();
+      sweep_reset_done = 1'b0;
+      fork
+        begin
+          @(write_taken);
+          #(write_edge_ns + delay * period_ns + 0.3 - $realtime);
+          reset_cycle = core_cycle;
+          pulse_resets(1'b0, 1'b0, 1'b1, RESET_MIN_NS);
+          sweep_reset_done = 1'b1;
+        end
+      join_none
+      command(CMD_START, 0, OKAY, 1'b0);
+      while (!sweep_reset_done) @(posedge clk_cfg);
+      soft_flush = 1'b1;
+      wait_output_quiet(text);
+      beats = out_beats.size() - first;
+      read_register(ADDR_EVENTS, events);
+      read_status(status);
+      aborted = events[6:0] == EV_PASS_ABORTED;
+      done = events[6:0] == EV_PASS_DONE;
+      note($sformatf("%s (reset at clk_core cycle %0d): %0d beats, EVENTS 0x%02h, STATUS 0x%08h, the pass %s", text,
+                     reset_cycle, beats, events, status, choose(done, "completed", choose(aborted, "was aborted", "did not start"))));
+      check(beats <= case_out_beats, $sformatf("%s: no more than one frame", text));
+      for (int i = 0; i < beats && i < case_out_beats; i++)
+        if (out_beats[first + i] != case_out[i][63:0]) begin
+          fail($sformatf("%s: beat %0d is %016h, expected %016h before the frame is dropped", text, i,
+                         out_beats[first + i], case_out[i][63:0]));
+          break;
+        end
+      if (step < 9) begin
+        if (aborted && first_abort < 0) first_abort = delay;
+        check(aborted || (events[6:0] == 0 && first_abort < 0 && status[4] && beats == 0),
+              $sformatf("%s: %s", text, first_abort < 0 || aborted ? "the pass does not start or is aborted"
+                                                                     : "aborted, as every later step at the start"));
+        if (!aborted) begin
+          command(CMD_ABORT, 0);
+          expect_status({"after ", text}, FROZEN);
+        end
+      end else begin
+        if (aborted) last_abort = delay;
+        check(aborted || done, $sformatf("%s: the pass is done or aborted", text));
+        check(aborted == (delay <= first_abort + exact - 1),
+              $sformatf("%s: the pass is %s", text, delay <= first_abort + exact - 1
+                        ? $sformatf("aborted, since the reset meets cycle %0d of %0d", delay - first_abort + 1, exact)
+                        : $sformatf("complete, since the reset comes %0d cycles after the last beat", delay - first_abort + 1 - exact)));
+      end
+      settle_slips({"after ", text}, done ? SLIPS_NEW : SLIPS_KEPT);
+      expect_register(ADDR_PASS_CYCLES, done ? 32'(exact) : reference_cycles, {"after ", text});
+      if (events != 0) write_register(ADDR_EVENTS, events);
+    end
+    note($sformatf("rst_dec_n first aborts the pass %0d cycles after the START write and last aborts it %0d cycles after, %0d apart for a pass of %0d cycles",
+                   first_abort, last_abort, last_abort - first_abort, exact));
+    check(last_abort - first_abort == exact - 1,
+          $sformatf("the last aborting rst_dec_n, in the last-beat cycle, is N - 1 = %0d steps after the first, in cycle 1", exact - 1));
   endtask
 
   // AXI4-Lite rules
@@ -3176,9 +3654,18 @@ module datr_tb;
     bit          seen;
     int          delay;
     logic [7:0]  unmapped [5];
-    logic [7:0]  read_only [5];
+    logic [7:0]  read_only [6];
+    logic [15:0] slips_old;
+    logic [15:0] slips_fresh;
+    logic [7:0]  next_address;
+    int          first;
+    int          slips_reads;
+    int          switch_read;
+    int          new_reads;
+    bit          done_seen;
+    bit          mixed;
 
-    unmapped[0] = 8'h2C;
+    unmapped[0] = 8'h34;
     unmapped[1] = 8'h30;
     unmapped[2] = 8'h40;
     unmapped[3] = 8'h80;
@@ -3188,11 +3675,15 @@ module datr_tb;
     read_only[2] = ADDR_PASS_CYCLES;
     read_only[3] = ADDR_LANES;
     read_only[4] = ADDR_CAPTURED;
+    read_only[5] = ADDR_SLIPS;
 
     note("unmapped and read-only addresses");
     for (int i = 0; i < 5; i++) begin
       expect_read_response(unmapped[i], SLVERR, "(unmapped)");
       expect_write_response(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "(unmapped)");
+    end
+    for (int i = 0; i < 6; i++) begin
+      expect_read_response(read_only[i], OKAY, "(read-only)");
       expect_write_response(read_only[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "(read-only)");
     end
     expect_write_response(ADDR_CONTROL, {28'h0, CMD_RELEASE | CMD_FREEZE}, 4'hF, SLVERR, "(RELEASE with FREEZE)");
@@ -3392,6 +3883,7 @@ module datr_tb;
           command(CMD_ABORT, 0);
           wait_events(EV_PASS_ABORTED, 200, "ABORT");
           expect_events(EV_PASS_ABORTED, "ABORT");
+          settle_slips("after ABORT", SLIPS_KEPT);
           ready_mode = READY_ALWAYS;
           wait_output_quiet("ABORT");
         end
@@ -3407,6 +3899,100 @@ module datr_tb;
         end
       endcase
     end
+
+    // Read SLIPS on every third clk_cfg edge, the fastest that one read after another allows, from before the end of a
+    // pass until well after it. Three passes start the reads one edge apart, so that between them every edge around
+    // the update is read. The fourth pass alternates EVENTS and SLIPS, and no SLIPS read after PASS_DONE is seen in
+    // EVENTS may return the old value. The update falls on a clk_cfg edge or between two, depending on the parity of
+    // the pass length, so three more passes read across the even-length pass of saturate.
+    note("SLIPS read back to back across its update");
+    release_sector();
+    load_case("slip");
+    configure_case();
+    capture_sector("slip capture for the reads across the update");
+    freeze_sector();
+    load_soft("slip soft load for the reads across the update");
+    run_pass("slip pass before the reads across the update", READY_ALWAYS);
+    expect_write_response(ADDR_SLIPS, 32'h0000_0000, 4'hF, SLVERR, "(read-only)");
+    settle_slips("after a write to it", SLIPS_KEPT);
+    for (int pass = 0; pass < 7; pass++) begin
+      if (pass == 4) begin
+        release_sector();
+        load_case("saturate");
+        configure_case();
+        capture_sector("saturate capture for the reads across the update");
+        freeze_sector();
+      end
+      if (pass < 4) use_slip_setting(pass % 2 == 0 ? 32'h8006_0800 : case_cfg[2][31:0]);
+      else use_slip_setting(pass % 2 == 0 ? 32'h8006_0800 : 32'h8004_0400);
+      slips_old = slips_now;
+      slips_fresh = model_slips_value();
+      check(slips_old[7:0] != slips_fresh[7:0] && slips_old[15:8] != slips_fresh[15:8],
+            $sformatf("pass %0d changes both SLIPS fields, from %s to %s", pass, slips_text({16'h0, slips_old}),
+                      slips_text({16'h0, slips_fresh})));
+      load_soft($sformatf("soft load for read pass %0d", pass));
+      first = out_beats.size();
+      command(CMD_START, 0, OKAY, 1'b0);
+      core_wait(exact_pass_cycles() - 40);
+      cfg_wait(pass % 3);
+
+      // Stream the reads, keeping the address of each read taken until its answer
+      stream_address.delete();
+      next_address = ADDR_SLIPS;
+      slips_reads = 0;
+      switch_read = -1;
+      new_reads = 0;
+      done_seen = 1'b0;
+      mixed = 1'b0;
+      for (int cycle = 0; cycle < 600 && new_reads < 8; cycle++) begin
+        cfg_arvalid = 1'b1;
+        cfg_araddr = next_address;
+        cfg_rready = 1'b1;
+        #SAMPLE_NS;
+        ar_go = cfg_arvalid && cfg_arready;
+        if (cfg_rvalid && stream_address.size() > 0) begin
+          if (stream_address[0] == ADDR_EVENTS) begin
+            done_seen |= cfg_rdata[2];
+          end else begin
+            slips_reads++;
+            if (cfg_rdata[15:0] == slips_fresh) begin
+              if (switch_read < 0) switch_read = slips_reads;
+              new_reads++;
+            end
+            if (cfg_rresp != OKAY || cfg_rdata[31:16] != 0 || (cfg_rdata[15:0] != slips_old && cfg_rdata[15:0] != slips_fresh)
+                || (cfg_rdata[15:0] == slips_old && (switch_read >= 0 || done_seen))) begin
+              mixed = 1'b1;
+              note($sformatf("pass %0d, read %0d: SLIPS %s, answered %s", pass, slips_reads, slips_text(cfg_rdata),
+                             response_name(cfg_rresp)));
+            end
+          end
+          void'(stream_address.pop_front());
+        end
+        @(posedge clk_cfg);
+        #DRIVE_NS;
+        if (ar_go) begin
+          stream_address.push_back(next_address);
+          if (pass == 3) next_address = (next_address == ADDR_SLIPS) ? ADDR_EVENTS : ADDR_SLIPS;
+        end
+      end
+      idle_axi();
+      if (stream_address.size() > 0) begin
+        cfg_rready = 1'b1;
+        cfg_wait(2);
+        idle_axi();
+      end
+      note($sformatf("pass %0d: %0d SLIPS reads from edge %0d, the first new value in read %0d", pass, slips_reads,
+                     pass % 3, switch_read));
+      check(!mixed && switch_read > 1 && new_reads >= 8,
+            $sformatf("pass %0d: every SLIPS read returns the whole old value and then the whole new one%s", pass,
+                      choose(pass == 3, ", never the old one after PASS_DONE is seen", "")));
+      wait_beats(first + case_out_beats, pass_limit_ns(READY_ALWAYS), $sformatf("read pass %0d", pass));
+      check_frame_exact($sformatf("read pass %0d", pass), first);
+      wait_events(EV_PASS_DONE, 2000, $sformatf("read pass %0d", pass));
+      settle_slips($sformatf("after read pass %0d", pass), SLIPS_NEW);
+      expect_events(EV_PASS_DONE, $sformatf("after read pass %0d", pass));
+    end
+    release_sector();
 
     note("register file in scan mode, where scan_clk runs every domain");
     do_scan_mode_access(1'b0);
@@ -3554,6 +4140,7 @@ module datr_tb;
     dec_edges_after_core_reset = 0;
     last_tag = 0;
     stored_tag = 0;
+    slips_now = 16'h0000;
     irq_enable = 7'h00;
     for (int i = 0; i < 4; i++) command_count[i] = 0;
     fe_gaps = 1'b0;

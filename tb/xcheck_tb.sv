@@ -14,6 +14,11 @@ module xcheck_tb;
   // Control outputs must be known from this many clk_core cycles after the resets are released.
   localparam int  KNOWN_AFTER_CYCLES = 0;
 
+  // Read EVENTS up to three times once STATUS shows the end of a pass, because PASS_DONE can be raised three clk_core
+  // cycles after the pass ends and then take eight more to reach EVENTS. Every read is taken at least two clk_cfg
+  // cycles after the one before, so the third comes at least 12 clk_core cycles after the STATUS read.
+  localparam int  PASS_DONE_READS = 3;
+
   localparam logic [7:0] ADDR_CONTROL       = 8'h04;
   localparam logic [7:0] ADDR_STATUS        = 8'h08;
   localparam logic [7:0] ADDR_EVENTS        = 8'h0C;
@@ -395,8 +400,18 @@ module xcheck_tb;
     axi_write(ADDR_CONTROL, 32'h4);
     for (int cycles = 0; cycles < 2000 && out_beats.size() < case_cfg[5]; cycles++) @(posedge clk_dec);
     wait_status(32'h27, 32'h3, "end of the pass");
-    axi_read(ADDR_EVENTS, value);
-    if (!value[2]) fail($sformatf("EVENTS 0x%02h without PASS_DONE", value));
+
+    // Poll EVENTS for PASS_DONE
+    for (int reads = 1; reads <= PASS_DONE_READS; reads++) begin
+      axi_read(ADDR_EVENTS, value);
+      if (value[2]) begin
+        note($sformatf("PASS_DONE seen on EVENTS read %0d of %0d", reads, PASS_DONE_READS));
+        break;
+      end
+    end
+    if (!value[2]) fail($sformatf("EVENTS 0x%02h without PASS_DONE after %0d reads", value, PASS_DONE_READS));
+
+    // Compare the output beats
     if (out_beats.size() != case_cfg[5]) fail($sformatf("%0d output beats, expected %0d", out_beats.size(), case_cfg[5]));
     for (int i = 0; i < out_beats.size() && i < case_cfg[5]; i++)
       if (out_beats[i] !== case_out[i]) fail($sformatf("output beat %0d is %016h, expected %016h", i, out_beats[i], case_out[i]));
