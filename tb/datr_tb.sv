@@ -1054,7 +1054,7 @@ module datr_tb;
 
   function automatic void load_case(input string name);
     string base;
-    base = {"build/eco/src/tests/cases/", name};
+    base = {"tests/cases/", name};
     for (int i = 0; i < 8; i++) case_cfg[i] = 33'h1_0000_0000;
     for (int i = 0; i < FE_DEPTH; i++) case_fe[i] = 25'h100_0000;
     for (int i = 0; i < SOFT_DEPTH; i++) case_soft[i] = {1'b1, 64'h0};
