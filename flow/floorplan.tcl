@@ -25,15 +25,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * (1.0 + $floorplan(growth)) + $macro_area) / $floorplan(utilisation)}]
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $platform(site)]
     if {$site ne "NULL"} break
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_height [expr {ceil(sqrt($core_area / $floorplan(aspect)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $floorplan(aspect) / $site_width) * $site_width}]
+
+# Keep the outline of release 1.1, which was sized from the utilisation
+# target, because its pins and macro places are kept too
+lassign $floorplan(outline) die_width die_height
+set core_width [expr {round(($die_width - 2 * $floorplan(core_margin)) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $floorplan(core_margin)) / $row_height) * $row_height}]
 
 # Record the cell area for the floorplan check
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area

@@ -58,8 +58,8 @@ set scan(balance) 0.05
 
 # floorplan
 set floorplan(utilisation) 0.53
+set floorplan(outline) {389.934 114.48}
 set floorplan(growth) 0.0
-set floorplan(aspect) 3.5
 set floorplan(core_margin) 2.16
 set floorplan(macro_height) 84.0
 set floorplan(band_min) 14.0

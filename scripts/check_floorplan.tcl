@@ -324,6 +324,22 @@ foreach inst [$block getInsts] {
 }
 result supply_pins [expr {![llength $open]}] "[llength $open] supply pins off their net [lrange $open 0 3]"
 
+# outline, pins, macro places and grid of release 1.1
+source [file dirname [info script]]/kept_floorplan.tcl
+set kept_file [file dirname [info script]]/../flow/kept_floorplan.txt
+if {![file exists $kept_file]} {
+    result kept_floorplan 0 "$kept_file is missing"
+} else {
+    set file [open $kept_file]
+    set kept [lsearch -all -inline -not -regexp [split [string trim [read $file]] \n] {^#}]
+    close $file
+    set now [kept_floorplan_lines $block]
+    set differ [lmap line $now {expr {$line in $kept ? [continue] : $line}}]
+    set lost [lmap line $kept {expr {$line in $now ? [continue] : $line}}]
+    result kept_floorplan [expr {![llength $differ] && ![llength $lost]}] \
+        "[llength $now] lines of die, pins, macros and grid, [llength $differ] changed or new, [llength $lost] lost [lrange [concat $differ $lost] 0 2]"
+}
+
 # scan chains
 # Find the next chain element behind a net. Repair puts buffers and hold
 # cells on the scan path, and the QN net also feeds functional logic, so
