@@ -126,3 +126,30 @@ proc report_stage {stage} {
     puts [format "%s: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" $stage [dict get $flavours L] [dict get $flavours R] \
         [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / max(1, $cells)}]]
 }
+
+# Find the domain whose root net clocks a net, through clock gates and buffers
+proc clock_domain {net root_domain} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $root_domain $net]} {
+            return [dict get $root_domain $net]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}

@@ -1,7 +1,7 @@
 # DATR scan stitching
 
 source [file dirname [info script]]/load.tcl
-read_db $out/4_1_global_place.odb
+read_db $out/4_1_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

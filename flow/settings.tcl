@@ -123,6 +123,37 @@ set place(slew_margin) 20
 set place(cap_margin) 20
 set place(dont_use) $synth(dont_use)
 
+# spare cells
+set spare(pitch) 24.0
+set spare(cluster_rows) 4
+set spare(default_domain) clk_core
+set spare(distance_limit) 25.0
+# The clock gate is drawn in the tree stage's clock flavour (SL), so that the
+# stage never swaps it
+set spare(cells) {
+    gate ICGx1_ASAP7_75t_SL
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    inv0 INVx1_ASAP7_75t_R
+    inv1 INVx1_ASAP7_75t_R
+    nand0 NAND2xp5_ASAP7_75t_R
+    nand1 NAND2xp5_ASAP7_75t_R
+    nor0 NOR2xp33_ASAP7_75t_R
+    nor1 NOR2xp33_ASAP7_75t_R
+    and0 AND2x2_ASAP7_75t_R
+    and1 AND2x2_ASAP7_75t_R
+    or0 OR2x2_ASAP7_75t_R
+    aoi AOI22xp5_ASAP7_75t_R
+    oai OAI22xp5_ASAP7_75t_R
+    xor XOR2xp5_ASAP7_75t_R
+    ao AO22x1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    hold0 HB1xp67_ASAP7_75t_R
+    hold1 HB1xp67_ASAP7_75t_R
+    low TIELOx1_ASAP7_75t_R
+    high TIEHIx1_ASAP7_75t_R
+}
+
 # scan stitching
 set stitch(domain_order) {clk_core clk_cfg clk_dec}
 set stitch(column_width) 12.0
@@ -148,7 +179,7 @@ set cts(macro_buffer_delay) 25
 set cts(tap_candidates) 4
 set cts(tap_weight) 1.0
 set cts(setup_margin) 0
-set cts(hold_margin) 10
+set cts(hold_margin) 12
 set cts(hold_cells) {*/HB*xp67_ASAP7_75t_*}
 set cts(hold_buffer_percent) 10
 set cts(skew_limit) 80
@@ -187,7 +218,7 @@ set finish(via_layers) {V1 V2 V3 V4 V5 V6 V7 V8}
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0
-set eco(hold_margin) 5
+set eco(hold_margin) 12
 set eco(leaf_slew_limit) 50
 set eco(branch_limit) 25
 set eco(trim_limit) 6

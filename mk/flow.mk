@@ -12,12 +12,13 @@ export DATR_SDC := $(FLOW_SDC)
 export DATR_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global-place stitch place cts ci-flow check-floorplan clock-report place-image FORCE
+.PHONY: synth floorplan pdn global-place spares stitch place cts ci-flow check-floorplan spare-report clock-report place-image FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_1_global_place.odb
+spares: $(BUILD)/4_1_spares.odb
 stitch: $(BUILD)/4_2_stitch.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
@@ -69,9 +70,16 @@ $(STAMPS)/global_place.key: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/global_place.key
 	$(call run_stage,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
+# spare cells
+SPARES_INPUTS := flow/spares.tcl flow/load.tcl $(BUILD)/4_1_global_place.odb
+$(STAMPS)/spares.key: $(BUILD)/4_1_global_place.odb FORCE
+	$(call stage_key,floorplan spare scan stitch,$(SPARES_INPUTS))
+$(BUILD)/4_1_spares.odb: $(STAMPS)/spares.key
+	$(call run_stage,4_1_spares,$(OPENROAD) flow/spares.tcl)
+
 # scan stitching
-STITCH_INPUTS := flow/scan_stitch.tcl flow/load.tcl $(BUILD)/4_1_global_place.odb
-$(STAMPS)/stitch.key: $(BUILD)/4_1_global_place.odb FORCE
+STITCH_INPUTS := flow/scan_stitch.tcl flow/load.tcl $(BUILD)/4_1_spares.odb
+$(STAMPS)/stitch.key: $(BUILD)/4_1_spares.odb FORCE
 	$(call stage_key,stitch,$(STITCH_INPUTS))
 $(BUILD)/4_2_stitch.odb: $(STAMPS)/stitch.key
 	$(call run_stage,4_2_stitch,$(OPENROAD) flow/scan_stitch.tcl)
