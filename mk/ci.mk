@@ -16,5 +16,5 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS)
 
 ci-early: ci-flow
-	@echo "ci: signoff run --early on the globally placed database"
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_1_global_place.odb
+	@echo "ci: signoff run --early on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb

@@ -117,9 +117,12 @@ check-floorplan: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
 	DATR_ODB=$(CHECK_ODB) DATR_CHAINS=$(CHAINS) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-ci-flow: $(BUILD)/4_2_stitch.odb
+ci-flow: $(BUILD)/4_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_1_global_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_2_stitch.odb CHAINS=1
+	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/4_place.odb CHAINS=1
+	@$(MAKE) --no-print-directory spare-report SPARE_ODB=$(BUILD)/4_place.odb SPARE_LISTING=$(BUILD)/reports/spare_report_place.txt
+	@$(MAKE) --no-print-directory spare-report-faults SPARE_ODB=$(BUILD)/4_place.odb
 
 place-image: $(BUILD)/4_place.odb
 	@mkdir -p $(LOGS)

@@ -12,7 +12,7 @@ signoff:
 
 signoff-base:
 	@failed=""; \
-	for target in signoff-run own-checks scan-shift xcheck xcheck-netlist workload-netlist check-floorplan-final; do \
+	for target in signoff-run own-checks scan-shift xcheck xcheck-netlist workload-netlist check-floorplan-final spare-report; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
