@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off the trees"
 
+# Take the spare banks off the trees too. Built as sinks, the 51 banks spread
+# over the band and the channels drew the whole clk_core tree out, and its
+# mean arrival at SS went from 288 to 330 ps at this stage.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_gate [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set domain ""
+    dict for {name root} $roots {
+        if {$root eq [$iterm getNet]} {
+            set domain $name
+        }
+    }
+    if {$domain eq ""} {
+        error "cts: [$inst getName]/CLK is on [[$iterm getNet] getName], no tree root"
+    }
+    lappend spare_gates [list $iterm $domain]
+    $iterm disconnect
+}
+puts "cts: [llength $spare_gates] spare clock gates taken off the trees"
+
 # Build the trees on the wire they route on
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
@@ -202,6 +223,54 @@ foreach entry $macro_pins {
         $name [[$best getInst] getName] $best_arrival $mean($domain)]
 }
 estimate_parasitics -placement
+
+# Hang each spare bank on the tree output that should bring its flip-flops
+# nearest the domain's mean arrival, ranked by the output's arrival, the
+# gate's delay and the distance
+foreach domain [dict keys $roots] {
+    foreach output $outputs($domain) {
+        set tap_arrival($output) [clock_arrival [get_pins [[$output getInst] getName]/Y] $domain]
+    }
+}
+foreach entry $spare_gates {
+    lassign $entry iterm domain
+    lassign [$iterm getAvgXY] found x y
+    set ranked {}
+    foreach output $outputs($domain) {
+        if {$tap_arrival($output) eq ""} continue
+        lassign [$output getAvgXY] found bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        lappend ranked [list [expr {abs($tap_arrival($output) + $cts(spare_gate_delay) - $mean($domain)) \
+            + $cts(tap_weight) * $distance}] $output]
+    }
+    if {![llength $ranked]} {
+        error "cts: no tapping point in the $domain tree for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[lindex [lsort -real -index 0 $ranked] 0 1] getNet]
+}
+estimate_parasitics -placement
+
+# Delay each spare bank that comes early with buffers at its gate's clock pin
+set spare_buffers 0
+foreach entry $spare_gates {
+    lassign $entry iterm domain
+    set gate [[$iterm getInst] getName]
+    set key spare:$gate
+    set domain_pins($key) [list [get_pins [regsub {_gate$} $gate _flop0]/CLK] [get_pins [regsub {_gate$} $gate _flop1]/CLK]]
+    set before [mean_arrival $key $domain]
+    if {$before eq "" || $before < 0} {
+        error "cts: the flip-flops of $gate get no $domain clock"
+    }
+    set count 0
+    if {$mean($domain) - $before > $cts(spare_early_limit)} {
+        set count [balance_pin $iterm $key $domain $mean($domain) delay_$gate placement]
+        incr spare_buffers $count
+    }
+    puts [format "cts: %s from %s, flip-flops at %.1f ps after %d delay buffers, were %.1f, registers at %.1f ps" $gate \
+        [[lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0] getName] \
+        [mean_arrival $key $domain] $count $before $mean($domain)]
+}
+puts "cts: [llength $spare_gates] spare banks hung on the trees, $spare_buffers delay buffers"
 
 # Legalise and save the trees
 detailed_placement

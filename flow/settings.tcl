@@ -178,6 +178,8 @@ set cts(macro_buffer_offset) 1.5
 set cts(macro_buffer_delay) 25
 set cts(tap_candidates) 4
 set cts(tap_weight) 1.0
+set cts(spare_gate_delay) 30
+set cts(spare_early_limit) 10
 set cts(setup_margin) 0
 set cts(hold_margin) 12
 set cts(hold_cells) {*/HB*xp67_ASAP7_75t_*}
