@@ -384,6 +384,30 @@ foreach row $rows {
 if {$negative} {
     lappend failures "$negative lines with negative hold slack"
 }
+
+# Compare the worst of each mode and corner with the repair margin
+puts $report ""
+puts $report "worst hold of each mode and corner against the flow's repair margin of $eco(hold_margin) ps"
+foreach mode $modes {
+    foreach corner $corners {
+        set worst ""
+        foreach row $rows {
+            lassign $row group item row_mode row_corner slack
+            if {$row_mode ne $mode || $row_corner ne $corner || $slack eq "none"} continue
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            lappend failures "no timed line in $mode at $corner"
+            continue
+        }
+        set line [format "%-5s %-6s worst %7.1f ps, %s the margin" $mode $corner $worst \
+            [expr {$worst >= $eco(hold_margin) ? "within" : [format "%.1f ps below" [expr {$eco(hold_margin) - $worst}]]}]]
+        puts $report "  $line"
+        puts "hold_report: $line"
+    }
+}
 if {[llength $misses]} {
     puts $report ""
     puts $report "worst endpoint of each line with negative slack"
