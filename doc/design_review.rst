@@ -176,7 +176,10 @@ Review of release 1.2
 ---------------------
 
 The ECO of release 1.2 (the ``SLIPS`` register) and the repeatable rebuild of
-its start database were reviewed the same way before the work began.
+its start database were reviewed the same way before the work began. From
+release 2.0 the change is part of the RTL and ``make signoff`` builds no ECO,
+so the ECO runs named below are those of release 1.2, which is rebuilt from
+its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -225,13 +228,127 @@ its start database were reviewed the same way before the work began.
        plain and release runs, and made again whenever the ECO database
        changes (attempts 6 and 7 of run record 018).
      - The ``datr_eco`` rows of ``runs/signoff.csv``; the plain run inside
-       ``make signoff`` then passes ``record`` (run record 018)
+       release 1.2's ``make signoff`` then passes ``record`` (run record 018)
    * - DR17
      - The frozen tree cannot gain room, so a request for room against the
        skew spread between hosts has no figure to judge.
      - minor
      - At SS each domain's skew and insertion on the ECO database stays
        within 3 ps of the base database's.
-     - ``make eco-clock-compare``, the last step of ``make signoff``, on the
-       clock reports of both databases (run record 018: attempt 6 missed
-       by 1.0 ps on clk_cfg, attempt 7 stays within 1.1 ps)
+     - ``make eco-clock-compare``, the last step of release 1.2's
+       ``make signoff``, on the clock reports of both databases (run record
+       018: attempt 6 missed by 1.0 ps on clk_cfg, attempt 7 stays within
+       1.1 ps)
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0 (the RTL with ``SLIPS``, a full run of the flow on the
+kept floorplan, and spare cells for later metal-only fixes) was reviewed the
+same way. Each fix is in the plan. Where the last column says "to be run on
+release 2.0's database", that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR18
+     - With no cluster in the macro pin channels, the read-word registers and
+       the 224 to 252 hold cells of each macro in a channel lie 48 to 97 um
+       from a spare. The spare report fails on its first run, and a later fix
+       at a macro input finds no delay cell nearby. Only about 35 clusters
+       fit outside the channels.
+     - serious
+     - A column of clusters runs along each pin channel at the grid pitch,
+       about four in each 256x256 channel and one between the FIFOs, about
+       49 in all, each with two HB1xp67.
+     - The spare report's distance figures on the placed and the final
+       database, to be run on release 2.0's database
+   * - DR19
+     - The tree stage swaps every ICG to the clock flavour, so a spare ICGx1
+       in the regular flavour is resized and fails the spare report. Set
+       dont_touch, it stops the swap (ODB-0368), and the stitcher and the tree
+       builder stop on a dont_touch flip-flop or gate (ODB-0370). Left in the
+       regular flavour, it is about 17 ps slower at SS against 8.3 ps of room
+       on ``scan_clk`` insertion and 11.6 ps on ``clk_core`` skew.
+     - serious
+     - The spare clock gate is drawn in the clock flavour, and only the
+       spare logic gates are dont_touch. The spare report judges a bank by
+       its place and its tied D and enable, not by its clock or scan pins.
+     - ``make clock-report`` with the spare banks as sinks (skew and
+       insertion per domain in both modes), and the spare report on the
+       final database, to be run on release 2.0's database
+   * - DR20
+     - With synchronous reset and the reset in every bank's enable, a
+       two-bit register takes five of a cluster's ten logic gates, so a fix
+       of 4 bits and 20 gates needs 30 gates from three or four clusters,
+       most of them 36 to 48 um away rather than within 25 um.
+     - minor
+     - Two AND2x2 and one OR2x2 are added to each cluster. A cluster is
+       stated as a two-bit register with reset and about five gates, and a
+       fix of 4 bits and 20 gates as three or four clusters within about
+       40 um.
+     - The metal-only fix that follows release 2.0, built from spares alone.
+       Open, with nothing to run yet
+   * - DR21
+     - The chains were stated at 368 to 369 flip-flops, but 5,926 chain
+       flip-flops and about 98 spare flip-flops give about 376 to 377 per
+       chain, and ``clk_core`` gains about 80 sinks.
+     - minor
+     - Chain length and the sinks added to each domain are stated from the
+       counts.
+     - The floorplan check's chain figures on the placed and the final
+       database, and ``make scan-shift`` on the final netlist, to be run on
+       release 2.0's database
+   * - DR22
+     - The kit has no NOR2xp5, so the spare insertion stops at its first
+       cluster, where the master lookup finds nothing.
+     - minor
+     - The cluster takes NOR2xp33.
+     - CI's flow through placement and stitching (``make ci-flow``), which
+       inserts all 51 clusters
+
+Two more faults came up while the flow of release 2.0 was run. They are
+listed here with the plan's findings, and the plan's text is kept where it
+differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR23
+     - With the spare gate's ``ENA`` tied low, the timer stops the clock at
+       the gate in every mode, whatever ``SE`` is. The spare flip-flops are
+       then unclocked in shift mode too, and sign-off's early run on the
+       stitched database found 60 scan links behind them timed in no mode.
+       No stage would repair their hold.
+     - serious
+     - ``ENA`` is held on ``scan_en``, the net of ``SE``. The gate passes
+       ``CLK & scan_en`` exactly as with ``ENA`` tied low, and a metal-only
+       fix moves ``ENA`` to the new enable. The spare report judges that
+       ``ENA`` shares the net of ``SE``.
+     - Sign-off's early run on the placed database in CI (``constrained``
+       passes), and ``make spare-report-faults`` (an enable moved off
+       ``scan_en`` is caught)
+   * - DR24
+     - Built as sinks of the tree builder, the 51 banks drew the trees out
+       to the band and the channels, and the mean ``clk_core`` arrival at
+       SS went from 288 to 330 ps at the tree stage.
+     - serious
+     - The tree stage takes the spare gates' clock pins off before it builds
+       the trees and hangs each gate on the tree output that brings its
+       flip-flops nearest the domain's mean, with balance buffers where they
+       still come more than 10 ps early.
+     - ``make clock-report`` on the final database, to be run on release
+       2.0's database
+

@@ -19,11 +19,13 @@ floorplan check. ``make place-image`` draws the placed layout.
 Outline
 -------
 
-The core is sized for 53% starting utilization, counting standard cells and
-macros over the core area, with the long edges 3.5 times the short edges. The
-cell area is taken from the synthesized netlist after the scan flip-flops have
-replaced the plain ones, because scan adds about 0.073 um2 to each of the
-5,886 flip-flops, about 430 um2 in all.
+The outline is that of release 1.1 and is kept by every later release, so
+that the pins, the macro places and the power grid stay where the chip's
+integrators have them. It was sized from release 1.1's synthesized netlist for
+53% starting utilization, counting standard cells and macros over the core
+area, with the long edges 3.5 times the short edges. The cell area is taken
+after the scan flip-flops have replaced the plain ones, because scan adds
+about 0.073 um2 to each flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ replaced the plain ones, because scan adds about 0.073 um2 to each of the
      - rule
      - value
    * - standard cells S
-     - synthesized netlist with scan flip-flops
-     - 5,287.6 um2 (37,272 cells)
+     - release 1.1's netlist with scan flip-flops
+     - 5,234.3 um2
    * - macros M
      - 6 x 33.25 x 84.0 + 2 x 8.36 x 28.0
      - 17,226.2 um2
@@ -42,28 +44,32 @@ replaced the plain ones, because scan adds about 0.073 um2 to each of the
      - 42,479 um2
    * - core height H
      - square root of the area over 3.5, up to a whole row of 0.27 um
-     - 110.43 um (409 rows)
+     - 110.16 um (408 rows)
    * - core width W
      - 3.5 H, up to a whole site of 0.054 um
-     - 386.53 um
+     - 385.61 um
    * - die
      - core with a margin of 2.16 um on every side
-     - 390.85 x 114.75 um
+     - 389.93 x 114.48 um
    * - band height
      - H less the macro height of 84.0 um
-     - 26.43 um
+     - 26.16 um
 
-The band is lower than the 30 um of the first plan, because the synthesized
-cell area (5,288 um2) is below the 7,000 um2 that the plan assumed. The
-specification allows the outline to grow only if the band cannot hold its
-logic. The band over the sample store is 165.4 um long and 25.4 um high once
-the 1 um keep-out above the macros is taken off, which is 4,200 um2. The logic
+The outline is the setting ``floorplan(outline)``, and the core is the die
+less the margin. Release 2.0's netlist, with ``SLIPS``, has 5,291.5 um2 of
+cells, which gives 53.0% at the floorplan. Sized from the target again, it
+would have grown the core by one row and 17 sites. The floorplan check
+compares the die, every pin shape, every macro place and a digest of the
+supply grid with the listing ``flow/kept_floorplan.txt``, which
+``scripts/kept_floorplan.tcl`` wrote from release 1.1's final database.
+
+The specification allows the outline to grow only if the band cannot hold its
+logic. The band over the sample store is 165.4 um long and 25.2 um high once
+the 1 um keep-out above the macros is taken off, which is 4,170 um2. The logic
 that belongs there (the capture packer with 546 flip-flops and the sample
 store's word and address registers with 772) is about 1,000 um2, so it fills
 about a quarter of the band at the placement density of 0.60. The growth
-allowance ``floorplan(growth)`` therefore stays at 0. If a later netlist
-needs it, you set the expected growth from scan, trees and repair there and
-the core is sized from the larger area.
+allowance ``floorplan(growth)`` therefore stays at 0.
 
 Macro row
 ---------
@@ -92,23 +98,23 @@ where they have no pins.
    * - 134.31 to 167.56
      - ``u_sample_store.u_ram3.u_macro``
      - R0
-   * - 198.32 to 206.68
+   * - 197.86 to 206.22
      - ``u_output.u_fifo.u_ram.u_macro``
      - MY
-   * - 222.88 to 231.24
+   * - 222.42 to 230.78
      - ``u_soft_store.u_fifo.u_ram.u_macro``
      - R0
-   * - 261.99 to 295.24
+   * - 261.07 to 294.32
      - ``u_soft_store.u_ram0.u_macro``
      - MY
-   * - 311.44 to 344.69
+   * - 310.52 to 343.77
      - ``u_soft_store.u_ram1.u_macro``
      - R0
 
 The sample store starts at the west edge of the core. The soft-value store is
 placed so that 44 um remain between its east macro and the east edge for the
 registers and the sequencer. The compute region lies between the two stores
-(167.56 to 261.99 um), and the two 64x64 macros stand at the middle of it as a
+(167.56 to 261.07 um), and the two 64x64 macros stand at the middle of it as a
 facing pair, with the output FIFO on the west side and the soft FIFO on the
 side of the soft-value store.
 
@@ -228,6 +234,129 @@ in later stages.
 
 Taps count in the cell area after placement and in the utilization, but not
 in the cell count.
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries spare clusters, so that a later fix can
+be made in the metal layers alone. ``flow/spares.tcl`` inserts them after
+global placement and before scan stitching. It reads the grid from the core
+and the macros and types no coordinate.
+
+The grid spreads ``spare(pitch)`` (24 um) evenly over the core: 16 columns at
+24.1 um and 5 lines at 22.0 um. A grid point is kept where its cluster, with
+the 1 um keep-out, clears every macro and every pin channel. Each pin channel
+(a gap between two macros narrower than the pitch) gets a column of its own
+at its centre, at the grid's lines that fit below the lower of its two
+macros. That gives four clusters in each 256x256 channel (x = 43.5, 126.2 and
+302.4 um) and one between the FIFOs (214.3 um), because the channels hold the
+read words' registers and the hold cells of the macro inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - clusters
+   * - band, one line at y = 101.3 um
+     - 16
+   * - compute region, four lines
+     - 14
+   * - register region, four lines
+     - 8
+   * - pin channels of the 256x256 macros
+     - 12
+   * - channel between the FIFOs
+     - 1
+   * - total
+     - 51
+
+Each cluster has the 21 cells below, packed on the four rows nearest its grid
+point and fixed there (1,071 cells and 116.7 um2 in all, 2.8% of the cells and
+2.1% of the standard-cell area after placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - ``ICGx1`` (SLVT) and two ``SDFHx1`` behind it
+     - a two-bit gated register bank
+   * - two ``INVx1``, two ``NAND2xp5``, two ``NOR2xp33``, two ``AND2x2``, one ``OR2x2``
+     - small logic, reset and enable terms
+   * - ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``, ``AO22x1``
+     - wider logic and a 2:1 multiplexer
+   * - ``BUFx2``, two ``HB1xp67``
+     - drive and hold fixes
+   * - ``TIELOx1``, ``TIEHIx1``
+     - ties for the cluster's unused inputs
+
+The logic cells are RVT. Their inputs are tied low through the cluster's
+``TIELO``, their outputs are open, and they alone are dont_touch. The clock
+gate is drawn in the clock flavour, which the tree stage gives every clock
+gate, so that the stage never swaps it. The spare flip-flops have ``D`` tied
+low and are stitched into the chains like any other flip-flop.
+
+The gate's functional enable ``ENA`` is held on ``scan_en``, the net of its
+test enable, and not on the tie. The gate then passes ``CLK & scan_en``,
+exactly as with ``ENA`` tied low, so the bank shifts in shift mode and is
+never clocked in functional mode. With ``ENA`` on the tie, the timer stops
+the clock at the gate in every mode, whatever ``SE`` is, and sign-off's early
+run on the placed database found the 60 scan links behind the spare
+flip-flops timed in no mode. A metal-only fix moves ``ENA`` from ``scan_en``
+to the new enable.
+
+Each bank's clock comes from the tree of the domain that owns most registers
+in the cluster's grid cell, and ``clk_core`` where the cell holds none. The
+banks are not sinks of the tree builder. Built with them, the trees had to
+reach 16 clusters in the band, where almost no register stands, and the mean
+``clk_core`` arrival at SS went from 288 to 330 ps at the tree stage, which
+would have put ``scan_clk`` insertion well over 350 ps. The tree stage
+therefore takes the spare gates' clock pins off, as it does the macros', and
+after the trees are built hangs each gate on the tree output whose arrival,
+with about 30 ps for the gate (``cts(spare_gate_delay)``) and 1 ps for each
+um of distance, comes nearest the domain's mean. A bank whose flip-flops
+still come more than 10 ps early gets balance buffers at its gate's clock
+pin. Their registers then count in the clock report's skew and insertion
+like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clusters
+     - sinks added (clock gates and flip-flops)
+   * - ``clk_core``
+     - 46
+     - 46 and 92
+   * - ``clk_cfg``
+     - 4 (register region)
+     - 4 and 8
+   * - ``clk_dec``
+     - 1 (between the FIFOs)
+     - 1 and 2
+
+The chains hold 6,028 flip-flops, 102 of them spares, in 16 chains of 376 to
+377.
+
+A metal-only fix changes wires and vias on M1 to M7 only. It moves a spare's
+inputs from the tie to logic, its output to the nets that it must drive, and
+a bank's ``ENA`` to the new enable. Under the design's rules (synchronous
+reset, reset in the bank's enable) one cluster gives a two-bit register with
+reset and enable and about five further gates. A fix of up to 4 register bits
+and 20 gates draws on three or four clusters. On the placed database every
+cell has a cluster within 22.4 um (median 3 within 25 um), and 94% of the
+cells have three or more clusters within 40 um. The other 2,037 cells, most
+of them low in the pin channels, where only the channel's own column lies
+within reach, have two.
+
+``make spare-report`` lists the clusters by domain and measures, over every
+standard cell, the distance to the nearest spare of each kind against
+``spare(distance_limit)`` (25 um). It fails where a spare is missing, has
+moved or changed master, where a spare gate's input is no longer tied or its
+output drives a net, or where a bank's ``D`` is no longer tied or its ``ENA``
+has left ``scan_en``. It runs in CI on the placed database and in
+``make signoff`` on the final one. ``make spare-report-faults`` plants six
+faults in turn and passes only if each is caught by its own item.
 
 Timing constraints
 ------------------
@@ -379,3 +508,40 @@ specification's plan.
 The macros' Liberty is typical only, so the first line is an estimate. Note
 that the platform's dont-use list bars every ``*xp*`` cell, the ``HB`` delay
 cells included; the hold repair stage must release ``HB*xp67`` before it runs.
+
+Hold repair margin
+------------------
+
+Hold is repaired twice, after the trees on placement estimates and after
+routing on extracted wires, at SS, TT and FF in one session with
+``scan_en`` free. It binds at FF. Release 2.0 repairs to 12 ps at both stages
+(``cts(hold_margin)`` and ``eco(hold_margin)``), where release 1.1 used 10 and
+5 ps. The margin is the sum of the spreads seen between the repair's figures
+and the figures that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread
+     - seen in
+     - ps
+   * - the final route after the post-route repair, repair at 5 ps and +0.6 ps at FF after it
+     - release 1.1, run record "scan_clk balanced to clk_core, rebuilt from a clean checkout"
+     - 4.4
+   * - the flow's own timing on the final SPEF against sign-off, every mode and corner
+     - release 1.1, run record "Closure run with the FIFO macro grid and the mended trees"
+     - 0.1
+   * - one host against another, same inputs and 8 threads
+     - run record "Repeatable floorplan: release 1.1 rebuilt on any host"
+     - 0
+   * - a block's hold in the integrator's flat timing against its own
+     - the sign-off tool's notes on closing, ASAP7 at size
+     - 4 to 6
+   * - total, rounded up
+     -
+     - 12
+
+Release 1.2 ended at +0.8 ps in shift mode at FF. With 12 ps, the final
+layout should keep about 7 ps at FF for the integrator, and
+``make hold-report`` states the worst hold of every group at SS, TT and FF in
+both modes against the margin.

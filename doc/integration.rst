@@ -9,6 +9,27 @@ what the block expects from the chip around it. The ports and registers are
 described in the interface description, the plan and its budgets in the
 specification, and the delivered files in the hand-off description.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a full-layer revision of the block. It keeps the ports, the pin
+places, the outline (389.9 x 114.5 um), the macro places and the power grid of
+releases 1.1 and 1.2, and the register map and behaviour of release 1.2. What
+changes for you is the following:
+
+* The hand-off views are written again from release 2.0's database. Take them
+  once release 2.0 is signed off. Until then the views of release 1.2 stay
+  valid.
+* Spare cells are placed over the standard-cell rows for later metal-only
+  fixes. Such a fix changes only wires and vias on M1 to M7 and leaves M8 and
+  M9 untouched.
+* The scan chains are stitched again. There are still 16 chains, now of about
+  376 to 377 flip-flops each with the spare flip-flops included, so the
+  tester's chain patterns change.
+
+The clock, hold, power and IR figures on this page are those of releases 1.1
+and 1.2 until release 2.0's run gives its own.
+
 Clocks
 ------
 
@@ -346,9 +367,8 @@ For each sector that the decoder fails on the fly:
 4. Write START. The pass runs once the set is stored, and PASS_DONE follows
    when the last beat has been written towards the decoder and the slip
    counts of the pass are final. After PASS_DONE, ``PASS_CYCLES`` and
-   ``SLIPS`` (added in release 1.2) hold the length and the slips of that
-   pass, which a retry policy can use to judge how hard the timing loop had
-   to work.
+   ``SLIPS`` hold the length and the slips of that pass, which a retry policy
+   can use to judge how hard the timing loop had to work.
 5. Repeat steps 3 and 4 for each retry, and write RELEASE with the tag when
    the decoder is done with the sector.
 

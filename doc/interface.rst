@@ -227,17 +227,16 @@ cycle. A ``clk_dec`` reset that reaches ``clk_core`` in that cycle aborts the
 pass. An ABORT that reaches the sequencer in that cycle comes too late: the
 pass completes, and the ABORT acts as in FROZEN.
 
-From release 1.2 PASS_DONE waits for the slip of the last group, which is
-decided after the last beat is written. The slip detector registers each
-group's decision as the group moves on, and the counts take it one cycle
-later. ``SLIPS`` is written, and PASS_DONE raised, in the ``clk_core`` cycle
-after the counts have taken the last group of a complete pass. With the
-decoder always ready that is cycle ``G + 25`` of the pass, three cycles after
-the last beat when ``PASS_CYCLES`` is ``G + 22`` (7,398 against 7,395 for a
-full sector at P = 5) and two cycles after it when ``PASS_CYCLES`` is
-``G + 23``. Release 1.1 raised PASS_DONE in the cycle of the last beat. A
-``clk_core`` reset between the last beat and that cycle clears
-``PASS_CYCLES`` and ``SLIPS`` and raises no PASS_DONE.
+PASS_DONE waits for the slip of the last group, which is decided after the
+last beat is written. The slip detector registers each group's decision as the
+group moves on, and the counts take it one cycle later. ``SLIPS`` is written,
+and PASS_DONE raised, in the ``clk_core`` cycle after the counts have taken
+the last group of a complete pass. With the decoder always ready that is cycle
+``G + 25`` of the pass, three cycles after the last beat when ``PASS_CYCLES``
+is ``G + 22`` (7,398 against 7,395 for a full sector at P = 5) and two cycles
+after it when ``PASS_CYCLES`` is ``G + 23``. A ``clk_core`` reset between the
+last beat and that cycle clears ``PASS_CYCLES`` and ``SLIPS`` and raises no
+PASS_DONE.
 
 The state leaves PASS in the cycle of the last beat, so ``STATUS.STATE`` can
 show FROZEN (or ARMED) two or three cycles before PASS_DONE. Commands in those
@@ -390,7 +389,7 @@ data zero) and have no effect.
      - 0
      - SAMPLES [15:0], the sample count of the held sector
    * - 0x2C
-     - SLIPS (added in release 1.2)
+     - SLIPS
      - RO
      - 0
      - DELETED [7:0], INSERTED [15:8], the slips of the last complete pass
@@ -412,14 +411,15 @@ Field notes:
   output deleted) and ``SLIPS.INSERTED`` those whose slip was ``-NOM`` (one
   output inserted). Every group of the pass counts, the last one included, and
   each count saturates at 255. ``SLIPS`` is written once for each complete
-  pass, when PASS_DONE is raised. An aborted pass leaves it unchanged. This
-  field note and the ``SLIPS`` row are added in release 1.2. Before it, 0x2C
-  was unmapped.
+  pass, when PASS_DONE is raised. An aborted pass leaves it unchanged.
 * ``PASS_CYCLES``, ``CAPTURED`` and ``SLIPS`` are cleared by a ``clk_core``
   reset and read as zero while ``clk_core`` is in reset. A read that meets an
   update returns either the whole old or the whole new value, never a mix of
   the two. A read that is taken after PASS_DONE is seen in ``EVENTS`` returns
   the values of that pass.
+* Releases before 1.2 have no ``SLIPS``. In them a read of 0x2C is answered
+  with SLVERR and read data zero, and PASS_DONE is raised in the cycle of the
+  last beat.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~

@@ -298,8 +298,8 @@ With the settings that the pass copied at its start, for each group ``g``:
 A slip of ``+NOM`` moves the pointer on by one bit period, so one output is
 deleted; ``-NOM`` inserts one. The pass still sends exactly ``L`` outputs.
 
-From release 1.2 the detector counts the slips of the pass. ``deleted`` is the
-number of groups with ``slip[g] = +NOM`` and ``inserted`` the number with
+The detector also counts the slips of the pass. ``deleted`` is the number of
+groups with ``slip[g] = +NOM`` and ``inserted`` the number with
 ``slip[g] = -NOM``, over every group ``g`` of the pass, the last one included.
 Each count stops at 255. Both start at zero in the first cycle of the pass and
 take a group's slip from the detector's registered decision while the group
@@ -381,9 +381,8 @@ cycle after the last group arrives, so at P = 5 ``PASS_CYCLES`` is ``G + 22``
 a beat and starts another, which happens when
 ``8 x (floor(5(G - 1)/8) + 1) < L`` (for example ``L = 60``), because the
 packer then writes two beats from that group on consecutive cycles.
-From release 1.2, PASS_DONE and ``SLIPS`` follow in cycle ``G + 25`` in
-either case (7,398 for a full sector), once the slip counts have taken the
-last group.
+PASS_DONE and ``SLIPS`` follow in cycle ``G + 25`` in either case (7,398 for
+a full sector), once the slip counts have taken the last group.
 
 Unit interfaces
 ---------------
@@ -486,10 +485,14 @@ marked. Resets are active low and already synchronized into their domain.
      - regs (``clk_cfg``)
      - capture, ctrl, loop
      - register values, copied where the interface description says
+   * - ``slip_counts[15:0]``, ``slip_counted``
+     - loop
+     - ctrl
+     - the slips of the pass so far (inserted in bits 15:8, deleted in bits 7:0), and a level that is set once the counts have taken the last group and cleared at pass start
    * - ``status_*``
      - ctrl (``clk_core``)
      - regs
-     - the ``clk_core`` fields of STATUS, ``PASS_CYCLES`` and ``CAPTURED``
+     - the ``clk_core`` fields of STATUS, ``PASS_CYCLES``, ``CAPTURED`` and ``SLIPS``
 
 Rules between units
 ~~~~~~~~~~~~~~~~~~~
@@ -633,9 +636,16 @@ port buffer, so ``scan_out`` is low in functional mode, as the RTL ties it.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit ``7eafe88``, the last change that the
+The RTL in ``rtl/`` was frozen at commit ``7eafe88``, the last change that the
 flow's reports called for (the output clock-gate enables, whose setup from
 ``dec_out_ready`` missed after the tree). The sign-off run and the own
-checks of that layout judge this RTL. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, and is listed here with
-that reason.
+checks of a layout judge the RTL that it was built from. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, and is
+listed here with that reason.
+
+One functional change has been made since the freeze. The slip detector
+counts the slips of each pass into ``SLIPS``, and PASS_DONE is raised once the
+counts are final (section "Loop filter and slip detector"), so that a retry
+policy can see how hard the loop had to work. The change is in ``datr``,
+``datr_ctrl``, ``datr_loop``, ``datr_loop_filter`` and ``datr_regs``, and its
+review findings are DR13 and DR15 of the design review.
