@@ -514,7 +514,7 @@ Hold repair margin
 
 Hold is repaired twice, after the trees on placement estimates and after
 routing on extracted wires, at SS, TT and FF in one session with
-``scan_en`` free. It binds at FF. Release 2.0 repairs to 12 ps at both stages
+``scan_en`` free. It binds at FF. Release 2.0 repairs to 16 ps at both stages
 (``cts(hold_margin)`` and ``eco(hold_margin)``), where release 1.1 used 10 and
 5 ps. The margin is the sum of the spreads seen between the repair's figures
 and the figures that count.
@@ -525,9 +525,12 @@ and the figures that count.
    * - spread
      - seen in
      - ps
-   * - the final route after the post-route repair, repair at 5 ps and +0.6 ps at FF after it
+   * - the final route after the post-route repair: repair at 5 ps, +0.6 ps at FF after it
      - release 1.1, run record "scan_clk balanced to clk_core, rebuilt from a clean checkout"
      - 4.4
+   * - the same: repair at 12 ps, +3.4 ps at FF after it
+     - release 2.0's first full run in the working checkout (run record "Release 2.0")
+     - 8.6
    * - the flow's own timing on the final SPEF against sign-off, every mode and corner
      - release 1.1, run record "Closure run with the FIFO macro grid and the mended trees"
      - 0.1
@@ -537,11 +540,12 @@ and the figures that count.
    * - a block's hold in the integrator's flat timing against its own
      - the sign-off tool's notes on closing, ASAP7 at size
      - 4 to 6
-   * - total, rounded up
+   * - total, with the larger route spread, rounded up
      -
-     - 12
+     - 16
 
-Release 1.2 ended at +0.8 ps in shift mode at FF. With 12 ps, the final
-layout should keep about 7 ps at FF for the integrator, and
-``make hold-report`` states the worst hold of every group at SS, TT and FF in
-both modes against the margin.
+The final route lays every net again after the repair, so its spread is
+random in sign and size, and the larger of the two seen is taken. Release
+1.2 ended at +0.8 ps in shift mode at FF. ``make hold-report`` states the
+worst hold of every group at SS, TT and FF in both modes, and the worst of
+each mode and corner against the margin.

@@ -181,7 +181,7 @@ set cts(tap_weight) 1.0
 set cts(spare_gate_delay) 30
 set cts(spare_early_limit) 10
 set cts(setup_margin) 0
-set cts(hold_margin) 12
+set cts(hold_margin) 16
 set cts(hold_cells) {*/HB*xp67_ASAP7_75t_*}
 set cts(hold_buffer_percent) 10
 set cts(skew_limit) 80
@@ -220,7 +220,7 @@ set finish(via_layers) {V1 V2 V3 V4 V5 V6 V7 V8}
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0
-set eco(hold_margin) 12
+set eco(hold_margin) 16
 set eco(leaf_slew_limit) 50
 set eco(branch_limit) 25
 set eco(trim_limit) 6

@@ -195,9 +195,11 @@ foreach point $points {
     }
     dict incr domains $domain
 
-    # Create the cells and their nets
+    # Create the cells and their nets. The tie net must not share the TIELO's
+    # name: a SPEF reader takes the net's node spare_1_low:5 for pin 5 of the
+    # instance spare_1_low and drops it.
     set prefix spare_$cluster
-    set low [odb::dbNet_create $block ${prefix}_low]
+    set low [odb::dbNet_create $block ${prefix}_tie_low]
     set gated [odb::dbNet_create $block ${prefix}_gclk]
     set cells {}
     foreach {role cell} $spare(cells) {

@@ -1,4 +1,4 @@
-# Zarautz-DATR sign-off settings of both releases
+# Zarautz-DATR sign-off settings
 
 patience = 4
 

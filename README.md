@@ -134,34 +134,36 @@ The test command, which CI runs through `.ci/run`:
 It regenerates the model's cases and the coefficient package and compares
 them with the committed ones, runs `signoff run signoff/datr.toml --only
 lock,design,bench,coverage,mutants`, runs `make xcheck`, `make unit-checks`
-and `make mutant-proofs`, builds the flow through global placement and scan
-stitching with the floorplan check (chains included), and runs `signoff run
-signoff/datr.toml --early` on the placed database. A clean clone with an
-empty `HOME` passed it in 11 minutes at commit `681bba6`; later commits
-change only documents and pictures.
-
-The release 1.2 ECO has targets of its own. `make eco-source` applies
-`eco/slips.patch` to a copy of the frozen sources in `build/eco/src/`,
-`make eco-synth` synthesizes it with the frozen script, `make eco-layout`
-runs the ECO stage (`eco/eco.tcl`) on `build/datr/final.odb` and then fill
-and GDS into `build/eco/`, and `make eco-views`, `make eco-checks` and
-`make eco-frozen` write its views, run `signoff run signoff/datr_eco.toml`
-with the own scripts on its database, and write its frozen table. CI also
-runs the ECO configuration's `lock,design,bench`; its coverage and mutants
-run in `make signoff`.
+and `make mutant-proofs`, builds the flow through global placement, the
+spare cells, scan stitching and detailed placement with the floorplan check
+(chains included) and the spare report with its planted faults, and runs
+`signoff run signoff/datr.toml --early` on the placed database. A clean
+clone with an empty `HOME` passed it in about 12 minutes at commit `390756b`
+(`THREADS=4`).
 
 Other targets are listed by `make help`. `make signoff` builds every stage
-from synthesis to GDS and the views in `build/datr/`, then checks the base
-while it builds the ECO on it and checks that, running `signoff run`
-on both configurations and the own scripts (`make own-checks`, `make
-scan-shift`, `make xcheck`, `make xcheck-netlist`, `make workload-netlist` and the floorplan check on the final database),
-and fails at the end if any of them failed. In the clean run of record 018, with other runs beside it on the
-same 15-core host, the base took 1 h 23 min to its views and the whole
-target about 4 h; `THREADS=8`, the default, is the count to which every
-figure is pinned. It runs
-outside CI. Build outputs go to `build/datr/` and `build/eco/`.
-Make `build/` a link to a folder of your own outside the checkout if you
-want results to survive a new checkout.
+from synthesis to GDS and the views in `build/datr/`, then runs `signoff
+run signoff/datr.toml` and the own scripts (`make own-checks`, `make
+scan-shift`, `make xcheck`, `make xcheck-netlist`, `make workload-netlist`,
+the floorplan check and `make spare-report` on the final database), and
+fails at the end if any of them failed. `THREADS=8`, the default, is the
+count to which every figure is pinned. It runs outside CI. Build outputs go
+to `build/datr/`. Make `build/` a link to a folder of your own outside the
+checkout if you want results to survive a new checkout.
+
+The functional ECO stage (`eco/`, `mk/patch.mk`) stays for a later
+functional change on a routed database. It needs a patch, a sign-off
+configuration and a frozen table named on the command line (`make
+eco-checks ECO_PATCH=... ECO_CONFIG=... ECO_FROZEN=...`); the head has none.
+
+### Releases 1.1 and 1.2
+
+Commit `5c39ea8` rebuilds both earlier releases. There `make gds` gives
+release 1.1 (`final.def` MD5 `8911a58e621b9da7902f5ae11e3fc1bf`) and `make
+eco-layout` gives release 1.2 on it (`build/eco/final.def` MD5
+`ddbef612be5b90a519114cf844c58423`), and `make signoff` signs both off
+(run record 018). Their hand-off views stay valid until the integrators
+take release 2.0's.
 
 ## Layout of the repository
 
@@ -174,7 +176,7 @@ want results to survive a new checkout.
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
 | `flow/` | one script per stage, and the settings by stage |
-| `scripts/` | the project's own checks: floorplan, hold, cell, clock and timing reports, scan shift, four-state and workload simulation of the netlist, unit checks, mutant proofs, the IR drop map |
+| `scripts/` | the project's own checks: floorplan, spare, hold, cell, clock and timing reports, scan shift, four-state and workload simulation of the netlist, unit checks, mutant proofs, the IR drop map |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, review table, integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
