@@ -41,9 +41,12 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# Take the fill out and open the incremental global route
+# Take the fill out and open the incremental global route. Name the
+# congestion report on every incremental call, because the router keeps only
+# a pointer to the last name given and copies it when -start_incremental
+# sets up, and a name from an earlier call is freed by then.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # Apply the cone edits
 set new_cells {}
@@ -301,13 +304,15 @@ foreach gate $new_registers {
     puts "eco: [$gate getName] drives [llength $sinks] registers through eco_clock_buffer_[expr {$clock_buffers - 1}]"
 }
 
-# Find the domain of a new register from the chain entries on its clock
+# Find the domain of a new register from the chain entries on its clock.
+# Split each entry on white space rather than read it as a Tcl list, which
+# would drop the backslashes of bus bits and miss those cells by name.
 set chain_file [open $base/scan_chains.txt]
 set chains [dict create]
 set domain_of [dict create]
 foreach line [split [read $chain_file] \n] {
     if {$line eq "" || [string match #* $line]} continue
-    lassign $line chain position name domain
+    lassign [regexp -all -inline {\S+} $line] chain position name domain
     dict lappend chains $chain $name
     dict set domain_of $name $domain
 }
@@ -341,8 +346,10 @@ proc register_domain {inst} {
     error "eco: no domain for [$inst getName]"
 }
 
-# Stitch each new flop between two chain neighbours of its own domain, at the
-# link where it adds least wire, keeping the chains within their balance
+# Stitch each new flop between two chain neighbours of its own domain. Only
+# the shortest chains that hold such a link are candidates, and the link that
+# adds least wire is taken among them, so that the new flops spread over the
+# chains instead of lengthening the one nearest to them.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -356,7 +363,9 @@ foreach flop $flops {
     dict set domain_of [$flop getName] $domain
     set best ""
     dict for {chain names} $chains {
-        if {[dict get $lengths $chain] >= $limit} continue
+        set length [dict get $lengths $chain]
+        if {$length >= $limit} continue
+        if {$best ne "" && $length > [lindex $best 0]} continue
         for {set index 0} {$index < [llength $names] - 1} {incr index} {
             set this [lindex $names $index]
             set next [lindex $names [expr {$index + 1}]]
@@ -365,15 +374,15 @@ foreach flop $flops {
             set next_inst [$block findInst $next]
             if {$this_inst eq "NULL" || $next_inst eq "NULL"} continue
             set cost [expr {[distance $this_inst $flop] + [distance $flop $next_inst] - [distance $this_inst $next_inst]}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $chain $index]
+            if {$best eq "" || $length < [lindex $best 0] || $cost < [lindex $best 1]} {
+                set best [list $length $cost $chain $index]
             }
         }
     }
     if {$best eq ""} {
         error "eco: no link of domain $domain for [$flop getName]"
     }
-    lassign $best cost chain index
+    lassign $best length cost chain index
     set names [dict get $chains $chain]
     set next_inst [$block findInst [lindex $names [expr {$index + 1}]]]
     set link [[$next_inst findITerm SI] getNet]
@@ -630,7 +639,7 @@ for {set round 1} {$round <= $patch(rounds)} {incr round} {
     set again [lmap pin $hold_missed_now {expr {$pin in $hold_missed_before ? $pin : [continue]}}]
     set hold_missed_before [lsort -unique [concat $hold_missed_before $hold_missed_now]]
     set pins_round [net_pins]
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $out/eco_congestion.rpt
     repair {design setup hold} $again
     lappend rerouted {*}[route_changed $pins_round]
 }
