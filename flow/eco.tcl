@@ -47,6 +47,11 @@ repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 set_dont_use $place(dont_use)
+
+# Repair slew again, because the hold buffers load the nets that they branch
+# from. With 351 of them, 13 pins of high-fanout nets reached 331 ps against
+# the 320 ps limit after the final route.
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 detailed_placement
 check_placement -verbose
 global_connect
