@@ -313,7 +313,7 @@ release 2.0's database", that run has not been made yet.
      - CI's flow through placement and stitching (``make ci-flow``), which
        inserts all 51 clusters
 
-Two more faults came up while the flow of release 2.0 was run. They are
+Three more faults came up while the flow of release 2.0 was run. They are
 listed here with the plan's findings, and the plan's text is kept where it
 differs.
 
@@ -351,4 +351,17 @@ differs.
        still come more than 10 ps early.
      - ``make clock-report`` on the final database, to be run on release
        2.0's database
+   * - DR25
+     - Stitched where they lie, 60 spare flip-flops drove the scan input of
+       a functional flip-flop. With ``scan_en`` low that input is never
+       taken, but the spare, which the synthesized netlist lacks, stood in
+       the functional flip-flop's next state, and sign-off's ``equiv`` left
+       those 60 spares undecided.
+     - serious
+     - Each chain takes its spare flip-flops at its end, after its
+       functional ones, so no functional flip-flop reads a spare. Two
+       chains change domain once more and take a lockup latch each (four in
+       all).
+     - Sign-off's ``equiv`` and ``structure`` on the final database, and
+       ``make scan-shift``, to be run on release 2.0's database
 

@@ -294,7 +294,12 @@ The logic cells are RVT. Their inputs are tied low through the cluster's
 ``TIELO``, their outputs are open, and they alone are dont_touch. The clock
 gate is drawn in the clock flavour, which the tree stage gives every clock
 gate, so that the stage never swaps it. The spare flip-flops have ``D`` tied
-low and are stitched into the chains like any other flip-flop.
+low and are stitched into the chains with the others, but each chain takes
+its spare flip-flops at its end, those of its last domain first. A spare
+flip-flop ahead of a functional one put a register that the synthesized
+netlist lacks into that flip-flop's next state, and sign-off's equivalence
+check left those spares undecided. The chains near the register region
+then change domain once more, so the chains hold four lockup latches.
 
 The gate's functional enable ``ENA`` is held on ``scan_en``, the net of its
 test enable, and not on the tie. The gate then passes ``CLK & scan_en``,
@@ -336,7 +341,7 @@ like any other.
      - 1 and 2
 
 The chains hold 6,028 flip-flops, 102 of them spares, in 16 chains of 376 to
-377.
+377, with four lockup latches.
 
 A metal-only fix changes wires and vias on M1 to M7 only. It moves a spare's
 inputs from the tie to logic, its output to the nets that it must drive, and

@@ -88,6 +88,29 @@ for {set index 0} {$index < $scan(chains)} {incr index} {
     set start $end
 }
 
+# Move the spare flops of each chain to its end, those of the chain's last
+# domain first. A spare flop ahead of a functional one put an unmatched
+# register into that flop's next state, and sign-off's equivalence check
+# left such spares undecided.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set functional {}
+    set spares {}
+    foreach entry [lindex $chains $index] {
+        if {[string match $stitch(spare_flops) [[lindex $entry 0] getName]]} {
+            lappend spares $entry
+        } else {
+            lappend functional $entry
+        }
+    }
+    set last [lindex $functional end 1]
+    set tail [lmap entry $spares {expr {[lindex $entry 1] eq $last ? $entry : [continue]}}]
+    foreach domain $stitch(domain_order) {
+        if {$domain eq $last} continue
+        lappend tail {*}[lmap entry $spares {expr {[lindex $entry 1] eq $domain ? $entry : [continue]}}]
+    }
+    lset chains $index [concat $functional $tail]
+}
+
 # Move a synchronizer first stage off the end of a chain, because its
 # output must not reach scan_out
 set moved 0

@@ -157,6 +157,7 @@ set spare(cells) {
 # scan stitching
 set stitch(domain_order) {clk_core clk_cfg clk_dec}
 set stitch(column_width) 12.0
+set stitch(spare_flops) spare_*_flop*
 set stitch(sync_first) *sync*.stage0*
 set stitch(lockup) DLLx1_ASAP7_75t_$platform(primary)
 set stitch(port_buffer) $platform(buffer)

@@ -34,7 +34,7 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 # cells and ports that the netlist keeps on purpose
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0", "scan_lockup_1"]
+names = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3"]
 reason = "DLLx1 lockup latches that the flow puts where a scan chain changes clock domain"
 
 [[allow]]
