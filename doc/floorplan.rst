@@ -536,6 +536,9 @@ and the figures that count.
    * - the same: repair at 12 ps, +3.4 ps at FF after it
      - release 2.0's first full run in the working checkout (run record "Release 2.0")
      - 8.6
+   * - the same: repair at 16 ps, +7.1 ps at FF after it (not used for the margin, seen after it was set)
+     - release 2.0's database (run record "Release 2.0")
+     - 8.9
    * - the flow's own timing on the final SPEF against sign-off, every mode and corner
      - release 1.1, run record "Closure run with the FIFO macro grid and the mended trees"
      - 0.1
@@ -551,6 +554,7 @@ and the figures that count.
 
 The final route lays every net again after the repair, so its spread is
 random in sign and size, and the larger of the two seen is taken. Release
-1.2 ended at +0.8 ps in shift mode at FF. ``make hold-report`` states the
+1.2 ended at +0.8 ps in shift mode at FF, and release 2.0 ends at +7.1 ps in
+functional mode and +9.6 ps in shift mode at FF (sign-off ``slack``). ``make hold-report`` states the
 worst hold of every group at SS, TT and FF in both modes, and the worst of
 each mode and corner against the margin.

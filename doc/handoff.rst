@@ -51,6 +51,11 @@ of run record 018 (``make signoff`` in the clean checkout that the README
 names), and each passed its check below. They are the views to integrate;
 release 1.1's stay for a chip that does not take the ``SLIPS`` register.
 
+The views of release 2.0 were written by ``make views`` on the database of
+run record 019 in the working checkout, and each passed its check below.
+They become the views to integrate once release 2.0 is signed off from a
+clean checkout; until then release 1.2's stay the ones to take.
+
 Every view except the two copies of committed files is written from the
 same routed database, so the names of instances, nets and pins agree across
 them. Figures that depend on the SRAM macros rest on their typical-only

@@ -23,12 +23,18 @@ changes for you is the following:
 * Spare cells are placed over the standard-cell rows for later metal-only
   fixes. Such a fix changes only wires and vias on M1 to M7 and leaves M8 and
   M9 untouched.
-* The scan chains are stitched again. There are still 16 chains, now of about
-  376 to 377 flip-flops each with the spare flip-flops included, so the
-  tester's chain patterns change.
+* The scan chains are stitched again. There are still 16 chains, now of 376
+  to 377 flip-flops each with the 102 spare flip-flops at their ends, and four
+  lockup latches, so the tester's chain patterns change.
 
-The clock, hold, power and IR figures on this page are those of releases 1.1
-and 1.2 until release 2.0's run gives its own.
+The clock, hold, power and IR figures further down this page are those of
+releases 1.1 and 1.2. Release 2.0's database (run record 019, not yet signed
+off from a clean checkout) gives, at SS: insertion 320.0 ps on ``clk_core``,
+286.5 ps on ``clk_cfg``, 182.1 ps on ``clk_dec`` and 349.6 ps on
+``scan_clk``, and skew 76.4, 25.1, 38.9 and 76.4 ps. Its worst hold at FF is
++7.1 ps in functional mode and +9.6 ps in shift mode, its power on the
+workload at TT 81.97 mW, and its static drop 1.15% on VDD and 1.47% on VSS.
+Balance your tree to the insertion figures of the release you take.
 
 Clocks
 ------

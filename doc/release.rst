@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer revision. Its RTL is release 1.1's with the
+``SLIPS`` change of release 1.2 folded in, so the ports, registers and
+behaviour are release 1.2's (``SLIPS`` at 0x2C, PASS_DONE in cycle
+``G + 25``). The flow runs in full on the new netlist on release 1.1's
+outline, pins, macro places and grid, which the floorplan check compares
+with a listing taken from release 1.1. The layout gains 51 spare clusters
+(1,071 cells, 116.7 um2) for later fixes in M1 to M7 alone, the chains are
+stitched again (16 of 376 to 377 flip-flops, the spares at their ends), and
+hold is repaired to a margin of 16 ps.
+
+Release 2.0's database is that of run record 019 (``final.def`` MD5
+``2d428a09354dc90fdc60af1cb5985f6f``), built in the working checkout with
+the scripts of ``db20acc``. ``signoff run signoff/datr.toml --record`` on it
+ended with ``SIGNOFF PASS datr: 28 passed``, and every own script passed.
+``make signoff`` in a clean checkout and the ``--release`` run after it
+have not been run to their end, so release 2.0 is not signed off yet, and
+its hand-off views are not yet the ones to integrate.
+
+Releases 1.1 and 1.2 are rebuilt from commit ``5c39ea8``: ``make gds``
+gives release 1.1 (``final.def`` MD5 ``8911a58e621b9da7902f5ae11e3fc1bf``)
+and ``make eco-layout`` gives release 1.2 on it (``build/eco/final.def``
+MD5 ``ddbef612be5b90a519114cf844c58423``). The head no longer carries the
+``SLIPS`` patch, its sign-off configuration or its frozen table. Their
+hand-off views stay valid until the integrators take release 2.0's.
+
+Open items of release 2.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - sign-off from a clean checkout
+     - not run to its end
+     - the clean-checkout ``make signoff`` and the ``--release`` run take
+       about three hours and were left for the next run
+   * - ``scan_clk`` insertion at SS
+     - 349.6 ps against 350 ps (``clk_core`` skew 76.4 ps against 80 ps)
+     - met; the latest register is ``u_ctrl.state[2]``; the database with
+       the spares stitched where they lie had 341.3 ps
+   * - hold at FF
+     - +7.1 ps (func), +9.6 ps (shift), against a repair margin of 16 ps
+     - met; the final route took 8.9 ps from the repaired figures
+   * - sign-off's ``clock_skew_ns`` figure
+     - 80.7 ps
+     - sign-off sets no bar on it; how it differs from the clock report's
+       figure per domain (76.4 ps) was not analysed
+   * - DRC coverage
+     - 94 of the die's 468 windows
+     - sign-off's deck runs on a drawn sample of windows by default
+   * - metal-only fix from the spares
+     - not tried
+     - DR20 is covered only by the fix that follows release 2.0
+   * - surviving mutants
+     - 1 of 30 and 4 of 20
+     - listed in ``tb/README.rst``
+
 Release 1.2
 -----------
 

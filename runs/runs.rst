@@ -153,6 +153,17 @@ are standard cells without taps, fill and decap.
      - 5,870 before fill
      - 39,804
      - 018
+   * - release 2.0: SLIPS in the RTL, 51 spare clusters, full flow in the working checkout, third run
+     - ``rtl/`` equal to the locked RTL
+     - GDS, views, full sign-off with ``--record``, every own script; the clean-checkout run not yet made
+     - +27.0 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+7.1 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 6,207 before fill
+     - 42,917
+     - 019
 
 Records
 -------
@@ -175,3 +186,4 @@ Records
 * 016 scan_clk balanced to clk_core, rebuilt from a clean checkout
 * 017 Repeatable floorplan: release 1.1 rebuilt on any host
 * 018 Release 1.2: the SLIPS register as a functional ECO
+* 019 Release 2.0: SLIPS in the RTL, spare cells and a full run of the flow

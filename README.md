@@ -8,114 +8,118 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Release 1.2 layout, standard cells coloured by unit](runs/018-final-layout.png)
+![Release 2.0 layout, standard cells coloured by unit, spare clusters marked](runs/019-final-layout.png)
 
-The picture is the routed release 1.2 database of record 018 with fill
-hidden: the eight macros along the south edge, the compute band above them
-coloured by unit, and the register region to the east (`make
-eco-layout-image`; `make layout-image` draws release 1.1's).
+The picture is the routed release 2.0 database of record 019 with fill
+hidden: the eight macros along the south edge, the standard cells coloured
+by unit, and the 51 spare clusters marked (`make layout-image
+MARK='spare_*'`).
 
-**Status.** Release 1.2 is signed off: the `SLIPS` register, added as a
-functional ECO on release 1.1's routed database (`eco/`, run record 018).
-`make signoff` in a clean clone (commit `10ee96c`, fast-forwarded to
-`2d857ea` before the steps that read the later changes; record 018, "The
-clean run") ended with `signoff: PASS, every step of the base and the ECO
-passed`: SIGNOFF PASS on both configurations, every own script passing on
-both databases, and every clock domain within 1.1 ps of the base's at SS.
-`signoff run signoff/datr_eco.toml --release` on the same database ended
-with `SIGNOFF PASS datr_eco: 30 passed`. The figures below come from that
-run and commit `2d857ea`; later commits change only documents and the
-committed pictures. Release 1.1 stays signed off (record 016) and is
-rebuilt bit for bit by `make gds` (`final.def` MD5 `8911a58e621b9da7902f5ae11e3fc1bf`,
-record 017, and again in the clean run above).
+**Status.** Release 2.0 is built but not yet signed off. It is the
+full-layer revision: release 1.1's RTL with the `SLIPS` change folded in
+(equal to the locked RTL), 51 spare clusters for later metal-only fixes,
+and the whole flow run again on release 1.1's outline, pins, macro places
+and grid. Its database (record 019, `final.def` MD5
+`2d428a09354dc90fdc60af1cb5985f6f`, built in the working checkout with the
+scripts of commit `db20acc`) passed `signoff run signoff/datr.toml
+--record` with `SIGNOFF PASS datr: 28 passed`, and every own script passed
+on it. `make signoff` in a clean checkout and the `--release` run after it
+have not been run to their end. Until they have, release 1.2 (record 018)
+is the signed-off release and its hand-off views are the ones to integrate.
+The figures below come from record 019's database and commit `d999445`,
+whose scripts equal `db20acc`'s.
 
 ## Targets
 
-Figures come from release 1.2's database, run record 018: `make signoff` in
-the clean checkout that the status names, whose ECO database gave the same
-`final.def` as the working checkout's, where the own reports were read
-first. Release 1.1's figures (record 016) stand beside them. The macros
-have a typical Liberty only, so every timing figure that touches them is an
-estimate.
+Figures come from release 2.0's database (record 019): sign-off's run and
+the own reports on it. Release 1.2's figures (record 018) stand beside
+them. The macros have a typical Liberty only, so every timing figure that
+touches them is an estimate.
 
-| target | limit | release 1.2 (record 018) | release 1.1 (record 016) | corner and mode | state |
+| target | limit | release 2.0 (record 019) | release 1.2 (record 018) | corner and mode | state |
 |---|---|---|---|---|---|
 | lanes P | 3 to 5 | 5 | 5 | | met |
-| size | about 48,000 instances planned | 39,804 standard cells routed, 36,805 synthesized | 39,617 routed, 36,391 synthesized | | reported as is; planned size corrected to about 39,400 (specification, "Planned size") |
-| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +28.7 ps worst | +28.7 ps | SS func (sign-off `slack`) | met |
-| hold with 8 ps uncertainty | 0 ps | +26.7 / +12.4 / +3.4 ps func, +20.4 / +7.6 / +0.8 ps shift | +23.3 / +10.2 / +1.3 func, +19.7 / +7.2 / +0.6 shift | SS / TT / FF | met, thin at FF |
-| skew per domain | 80 ps | clk_core 68.4, clk_cfg 32.9, clk_dec 36.6, scan_clk 68.4 ps | 67.3, 33.1, 36.6, 67.3 ps | SS (worst corner), both modes | met |
-| insertion delay | 350 ps | clk_core 312.1, clk_cfg 279.8, clk_dec 180.5, scan_clk 341.7 ps | 311.0, 279.4, 180.5, 340.6 ps | SS (worst corner), both modes | met |
-| ECO's clock cost | 3 ps on each domain's skew and insertion | at most +1.1 ps (`make eco-clock-compare`) | | SS | met |
-| clock-pin slew | 60 ps at TT (sign-off) | 36.6 ps | 36.1 ps | TT, both modes | met |
-| hold buffers and delay cells | 10% of standard-cell area | 4.02% (2,312 cells, 236.0 um2) | 4.03% (2,308 cells, 235.6 um2) | | met |
-| SLVT share | 25% of cells | 8.71% (3,465 of 39,804) | 8.70% | | met |
-| one pass | 36,864/5 + 184 = 7,556.8 cycles | PASS_CYCLES 7,395 on the RTL and on the final netlist; PASS_DONE in cycle 7,398 | 7,395; PASS_DONE in 7,395 | | met |
-| static IR drop per rail | 2.5% | 1.44% VDD, 1.53% VSS (macros at the specification's power plus Liberty) | 1.44% VDD, 1.52% VSS | TT | met |
-| scan chains | 16, balanced within 5% | 16 chains of 368 to 386 flip-flops (4.7%), 2 lockup latches; every chain shifts on the final netlist | 368 to 369 (0.3%) | shift | met |
-| outline | 44,200 to 45,300 um2 | 44,640 um2 (389.9 x 114.5 um), unchanged | same | | met |
+| size | about 48,000 instances planned | 42,917 standard cells routed (1,071 of them spares), 36,805 synthesized | 39,804 routed, 36,805 synthesized | | reported as is; planned size corrected to about 39,400 (specification, "Planned size") |
+| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +27.0 ps worst | +28.7 ps | SS func (sign-off `slack`) | met |
+| hold with 8 ps uncertainty | 0 ps | +38.5 / +21.2 / +7.1 ps func, +27.3 / +17.2 / +9.6 ps shift | +26.7 / +12.4 / +3.4 func, +20.4 / +7.6 / +0.8 shift | SS / TT / FF | met; 16 ps repair margin, 6 to 7 ps below it at FF |
+| skew per domain | 80 ps | clk_core 76.4, clk_cfg 25.1, clk_dec 38.9, scan_clk 76.4 ps | 68.4, 32.9, 36.6, 68.4 ps | SS (worst corner), both modes | met |
+| insertion delay | 350 ps | clk_core 320.0, clk_cfg 286.5, clk_dec 182.1, scan_clk 349.6 ps | 312.1, 279.8, 180.5, 341.7 ps | SS (worst corner), both modes | met, 0.4 ps to spare on scan_clk |
+| clock-pin slew | 60 ps at TT (sign-off) | 36.4 ps | 36.6 ps | TT, both modes | met |
+| hold buffers and delay cells | 10% of standard-cell area | 6.79% (4,175 cells, 421.6 um2) | 4.02% (2,312 cells, 236.0 um2) | | met |
+| SLVT share | 25% of cells | 7.62% (3,270 of 42,917) | 8.71% (3,465 of 39,804) | | met |
+| one pass | 36,864/5 + 184 = 7,556.8 cycles | PASS_CYCLES 7,395 on the RTL and on the final netlist; PASS_DONE in cycle 7,398 | same | | met |
+| static IR drop per rail | 2.5% | 1.15% VDD, 1.47% VSS | 1.44% VDD, 1.53% VSS | TT | met |
+| scan chains | 16, balanced within 5% | 16 chains of 376 to 377 flip-flops (0.3%), 102 spares at the chain ends, 4 lockup latches; every chain shifts on the final netlist | 368 to 386 (4.7%), 2 lockup latches | shift | met |
+| outline | 44,200 to 45,300 um2 | 44,640 um2 (389.9 x 114.5 um), pins, macros and grid equal to release 1.1's (floorplan check) | same | | met |
+| spare cells | a cluster within about 25 um of every cell | 51 clusters, 1,071 cells, 116.7 um2; nearest spare of each kind within 20.4 to 22.4 um | none | | met |
 
 Hold by group (requirement 7), worst slack at SS / TT / FF from `make
-hold-report` on release 1.2's database, with the hold cells that delay each
+hold-report` on release 2.0's database, with the hold cells that delay each
 group's endpoints:
 
 | group | func | shift | hold cells |
 |---|---|---|---|
-| clk_cfg to clk_core | 33.4 / 18.2 / 3.4 ps | 143.3 / 100.1 / 74.1 ps | 40, 4.1 um2 |
-| clk_core to clk_cfg | 87.6 / 57.7 / 37.0 ps | 313.3 / 209.8 / 152.7 ps | 8, 0.8 um2 |
-| output FIFO macro, `wclk` port | 70.3 / 31.7 / 8.3 ps | same | 54, 5.5 um2 |
-| output FIFO macro, `rclk` port | 124.5 / 66.7 / 33.6 ps | same | 6, 0.6 um2 |
-| soft FIFO macro, `wclk` port | 77.6 / 36.4 / 12.3 ps | same | 67, 6.8 um2 |
-| soft FIFO macro, `rclk` port | 85.7 / 43.3 / 18.9 ps | same | 0 |
-| sample macros 0 to 3 (worst) | 71.2 / 31.1 / 8.5 ps | same | 224 to 226 each, about 23 um2 each |
-| soft macros 0 and 1 (worst) | 74.6 / 38.3 / 17.9 ps | same | 252 each, 25.7 um2 each |
-| scan segments | | 20.4 / 7.6 / 0.8 ps | 1,534, 156.6 um2 |
-| scan domain changes (2 lockup latches) | | 41.6 / 26.5 / 16.9 ps | 0 |
+| clk_cfg to clk_core | 54.1 / 30.7 / 10.0 ps | 177.6 / 120.9 / 87.9 ps | 45, 4.6 um2 |
+| clk_core to clk_cfg | 77.0 / 50.2 / 30.9 ps | 209.5 / 145.3 / 109.1 ps | 2, 0.2 um2 |
+| output FIFO macro, `wclk` port | 86.6 / 44.3 / 19.8 ps | 97.9 / 49.4 / 21.4 ps | 70, 7.1 um2 |
+| output FIFO macro, `rclk` port | 115.7 / 60.1 / 28.2 ps | same | 6, 0.6 um2 |
+| soft FIFO macro, `wclk` port | 116.3 / 61.5 / 30.2 ps | same | 70, 7.1 um2 |
+| soft FIFO macro, `rclk` port | 112.3 / 60.4 / 30.8 ps | same | 3, 0.3 um2 |
+| sample macros 0 to 3 (worst) | 77.8 / 37.7 / 10.9 ps | 77.8 / 37.7 / 10.9 ps | 253 to 259 each, about 26 um2 each |
+| soft macros 0 and 1 (worst) | 100.3 / 43.8 / 10.4 ps | 107.5 / 49.6 / 15.8 ps | 261 each, 26.6 um2 each |
+| scan segments | | 27.3 / 17.2 / 9.6 ps | 3,339, 340.8 um2 |
+| scan domain changes (4 lockup latches) | | 41.2 / 25.7 / 16.6 ps | 1, 0.1 um2 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-* Release 1.2: the patch, the ECO stage, its frozen table and goals, the
-  `--record` and `--release` runs of its configuration, its hand-off views,
-  and every own script on its database (record 018).
-* Release 1.1 is rebuilt bit for bit from a clean checkout, and a second
-  host's build was reproduced stage by stage (record 017); the cause was the
-  clock-mux cell order of the floorplan, now set in the settings.
-* The specification, the interface description, the review table and the
-  integration notes (`doc/`), and the RTL, frozen at `7eafe88`.
-* The bench with an exact pass length, coverage, the mutant bars,
-  gate-level simulation, equivalence and the proof against the RTL, and the
-  unit checks and mutant proofs of record 013 (coverage, unit checks and
-  mutant proofs in CI); the patched design's bench, coverage, mutants,
-  four-state check and unit checks run in `make signoff`.
-* The flow from synthesis to GDS with scan stitching, clock trees,
-  routing, the post-route stage that mends the trees and repairs on
-  extracted wires, fill, and the hand-off views (`doc/handoff.rst`).
-* Own scripts on both final databases: hold report, cell report, clock
-  report, timing report (its worst setup and hold equal sign-off's
-  slack on both), scan shift, four-state check and workload on the final netlist,
-  floorplan check, and the ECO's clock comparison with its base.
-* Review findings DR6, DR7 and DR12 by the final layout's clock and hold
-  reports, and DR13 to DR17 by the patch's bench and the ECO's runs
-  (`doc/design_review.rst`).
+* The RTL of release 2.0, equal to the locked RTL (`signoff lock`), with
+  the model, cases, bench and bench notes of the `SLIPS` change; the bench,
+  coverage (99.8% lines, 99.5% branches), mutants (29 of 30, 16 of 20),
+  gate-level simulation, equivalence and the proof against the RTL pass on
+  it.
+* The spare cells: the insertion stage, the spare report and its planted
+  faults (CI and `make signoff`), and their derivation in
+  `doc/floorplan.rst`.
+* The flow from synthesis to GDS on the kept floorplan, with the hold
+  repair margin of 16 ps derived in `doc/floorplan.rst`, and the hand-off
+  views of record 019's database.
+* Sign-off with `--record` on record 019's database (`SIGNOFF PASS`, 28
+  checks) and every own script on it.
+* The specification, interface description, integration notes and review
+  table describe `SLIPS` as part of the block; DR18 to DR25 are in the
+  review table.
+* The ECO stage stays for later functional changes. It now spreads new
+  flip-flops over the shortest chains (369 to 371 on release 1.2's patch,
+  against 368 to 386), reads the chain listing with its escaped names, and
+  names its congestion report on every incremental route, which ends the
+  garbled file name: the global router kept a pointer to an earlier call's
+  freed name.
 
 Open:
 
-* Hold margin is thin at FF: +0.8 ps on a scan segment in shift mode and
-  +3.4 ps on clk_core in functional mode (release 1.2; release 1.1 had
-  +0.6 and +1.3 ps). It is met at every mode and corner; no repair round
-  was run to widen it.
-* Surviving mutants: the sign-off draws leave 5 survivors each on the
-  frozen design and 1 of 30 and 4 of 20 on the patched one; seven are caught
-  only by `make unit-checks`, which looks inside the design and so stays
-  outside sign-off, and three are proved equivalent (`tb/README.rst`).
+* `make signoff` in a clean checkout at one commit and `signoff run
+  signoff/datr.toml --release` after it. Release 2.0 is not signed off
+  until both pass.
+* `scan_clk` insertion at SS is 349.6 ps against 350 ps and `clk_core`
+  skew 76.4 ps against 80 ps. The latest register is `u_ctrl.state[2]`, not
+  a spare. Sign-off's own `clock_skew_ns` figure reads 80.7 ps; sign-off sets
+  no bar on it, and how it differs from the clock report's figure per
+  domain was not analysed.
+* Hold at FF is +7.1 ps, below the 16 ps repair margin: the final route
+  took 8.9 ps from the repaired figures.
+* Surviving mutants: sign-off's draw leaves 1 of 30 and 4 of 20 on the RTL
+  (the fetch unit's `line_valid` reset term, a lane gate's enable, two
+  soft-store terms and the loop's `active_next`). `tb/README.rst` lists the
+  earlier draws' survivors with the unit checks and proofs that catch them.
 * The size is below the 48,000 estimate, reported as is.
-* Sign-off's DRC ran on 94 of the die's 468 windows, the sample that it draws by default.
-* The ECO stage's incremental global route writes its congestion report
-  under a garbled name in the working folder instead of
-  `build/eco/eco_congestion.rpt` (seen once in record 018); the file is
-  not read by anything and is not committed.
+* Sign-off's DRC ran on 94 of the die's 468 windows, the sample that it
+  draws by default.
+* The metal-only fix that the spares serve has not been tried (DR20).
+* With new flip-flops spread over the chains, the ECO stage added 3,178 um
+  of scan wire on release 1.2's patch (187 um before), because it places one
+  flip-flop at a time; choosing flop and chain together was not tried.
 
 ## Tools
 
@@ -176,6 +180,7 @@ take release 2.0's.
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
 | `flow/` | one script per stage, and the settings by stage |
+| `eco/` | the functional ECO stage for a later change on a routed database: cone comparison, patching, frozen table |
 | `scripts/` | the project's own checks: floorplan, spare, hold, cell, clock and timing reports, scan shift, four-state and workload simulation of the netlist, unit checks, mutant proofs, the IR drop map |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, review table, integration notes |
