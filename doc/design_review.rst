@@ -245,8 +245,8 @@ Review of release 2.0
 
 The plan of release 2.0 (the RTL with ``SLIPS``, a full run of the flow on the
 kept floorplan, and spare cells for later metal-only fixes) was reviewed the
-same way. Each fix is in the plan. Where the last column says "to be run on
-release 2.0's database", that run has not been made yet.
+same way. Each fix is in the plan. The runs named in the last column were
+made on release 2.0's database of run record 019 in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,8 @@ release 2.0's database", that run has not been made yet.
        about four in each 256x256 channel and one between the FIFOs, about
        49 in all, each with two HB1xp67.
      - The spare report's distance figures on the placed and the final
-       database, to be run on release 2.0's database
+       database (record 019: nearest spare of each kind within 22.4 um on
+       both, limit 25 um)
    * - DR19
      - The tree stage swaps every ICG to the clock flavour, so a spare ICGx1
        in the regular flavour is resized and fails the spare report. Set
@@ -282,7 +283,8 @@ release 2.0's database", that run has not been made yet.
        its place and its tied D and enable, not by its clock or scan pins.
      - ``make clock-report`` with the spare banks as sinks (skew and
        insertion per domain in both modes), and the spare report on the
-       final database, to be run on release 2.0's database
+       final database (record 019: both pass, skew and insertion within
+       limits with 46, 4 and 1 banks as sinks)
    * - DR20
      - With synchronous reset and the reset in every bank's enable, a
        two-bit register takes five of a cluster's ten logic gates, so a fix
@@ -303,8 +305,8 @@ release 2.0's database", that run has not been made yet.
      - Chain length and the sinks added to each domain are stated from the
        counts.
      - The floorplan check's chain figures on the placed and the final
-       database, and ``make scan-shift`` on the final netlist, to be run on
-       release 2.0's database
+       database, and ``make scan-shift`` on the final netlist (record 019:
+       16 chains of 376 to 377, every chain shifts)
    * - DR22
      - The kit has no NOR2xp5, so the spare insertion stops at its first
        cluster, where the master lookup finds nothing.
@@ -349,8 +351,8 @@ differs.
        the trees and hangs each gate on the tree output that brings its
        flip-flops nearest the domain's mean, with balance buffers where they
        still come more than 10 ps early.
-     - ``make clock-report`` on the final database, to be run on release
-       2.0's database
+     - ``make clock-report`` on the final database (record 019: clk_core
+       mean 284.3 ps and insertion 320.0 ps at SS)
    * - DR25
      - Stitched where they lie, 60 spare flip-flops drove the scan input of
        a functional flip-flop. With ``scan_en`` low that input is never
@@ -363,5 +365,6 @@ differs.
        chains change domain once more and take a lockup latch each (four in
        all).
      - Sign-off's ``equiv`` and ``structure`` on the final database, and
-       ``make scan-shift``, to be run on release 2.0's database
+       ``make scan-shift`` (record 019: all pass; the second run, with the
+       spares where they lie, failed ``equiv`` on 60 of them)
 
