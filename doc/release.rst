@@ -18,9 +18,13 @@ Release 2.0's database is that of run record 019 (``final.def`` MD5
 ``2d428a09354dc90fdc60af1cb5985f6f``), built in the working checkout with
 the scripts of ``db20acc``. ``signoff run signoff/datr.toml --record`` on it
 ended with ``SIGNOFF PASS datr: 28 passed``, and every own script passed.
-``make signoff`` in a clean checkout and the ``--release`` run after it
-have not been run to their end, so release 2.0 is not signed off yet, and
-its hand-off views are not yet the ones to integrate.
+A clean clone of ``d999445`` with an empty build folder rebuilt the same
+``final.def``; its ``make signoff`` was stopped at the views, before its
+sign-off run and own scripts. ``signoff run signoff/datr.toml --release`` in
+the working checkout on the same database ended with ``SIGNOFF PASS datr: 29
+passed``. Release 2.0 is signed off only once the clean-checkout ``make
+signoff`` has passed to its end, so its hand-off views are not yet the ones
+to integrate.
 
 Releases 1.1 and 1.2 are rebuilt from commit ``5c39ea8``: ``make gds``
 gives release 1.1 (``final.def`` MD5 ``8911a58e621b9da7902f5ae11e3fc1bf``)
@@ -40,8 +44,8 @@ Open items of release 2.0
      - cause
    * - sign-off from a clean checkout
      - not run to its end
-     - the clean-checkout ``make signoff`` and the ``--release`` run take
-       about three hours and were left for the next run
+     - the clean clone rebuilt the same ``final.def`` and was stopped at
+       the views; its sign-off run and own scripts take about another hour
    * - ``scan_clk`` insertion at SS
      - 349.6 ps against 350 ps (``clk_core`` skew 76.4 ps against 80 ps)
      - met; the latest register is ``u_ctrl.state[2]``; the database with

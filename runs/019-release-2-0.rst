@@ -32,7 +32,7 @@ place for each bank, took 15 minutes and still left one ``clk_cfg`` bank
 buffers at a gate whose flip-flops come more than 10 ps early::
 
   cts: clk_cfg mean arrival 298.7 ps after 3 balance buffers, clk_core at 291.6 ps
-  cts: 51 spare banks hung on the trees, 32 delay buffers
+  cts: 51 spare banks hung on the trees, 31 delay buffers
 
 The spare flip-flops then lie between 9.7 ps before and 23.3 ps after their
 domain's mean at this stage.
@@ -194,9 +194,17 @@ report's groups.
 Not met, unchecked or thin
 --------------------------
 
-* ``make signoff`` in a clean checkout and ``signoff run
-  signoff/datr.toml --release`` after it have not been run to their end, so
+* ``make signoff`` in a clean checkout has not been run to its end, so
   release 2.0 is not signed off. Release 1.2 stays the release to integrate.
+  A clean clone of ``d999445`` with an empty build folder rebuilt every
+  stage through GDS with the same fingerprints as this run, ``final.def`` MD5
+  ``2d428a09354dc90fdc60af1cb5985f6f`` included, in about 63 minutes; its
+  ``make signoff`` was stopped while it wrote the views, before its sign-off
+  run and own scripts.
+  ``signoff run signoff/datr.toml --release`` in the working checkout on
+  this run's database, with the record rows committed, ended with
+  ``SIGNOFF PASS datr: 29 passed`` (``record`` 18 of 18); it stands beside
+  the clean run, not after it.
 * ``scan_clk`` insertion at SS is 349.6 ps against 350 ps, and ``clk_core``
   skew 76.4 ps against 80 ps. The latest register is ``u_ctrl.state[2]``,
   not a spare. The second run had 341.3 and 68.7 ps with the spares

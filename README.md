@@ -23,8 +23,13 @@ and grid. Its database (record 019, `final.def` MD5
 `2d428a09354dc90fdc60af1cb5985f6f`, built in the working checkout with the
 scripts of commit `db20acc`) passed `signoff run signoff/datr.toml
 --record` with `SIGNOFF PASS datr: 28 passed`, and every own script passed
-on it. `make signoff` in a clean checkout and the `--release` run after it
-have not been run to their end. Until they have, release 1.2 (record 018)
+on it. A clean clone of `d999445` with an empty build folder rebuilt the
+same `final.def` through every stage; its `make signoff` was stopped at the
+views, before its sign-off run and own scripts. `signoff run
+signoff/datr.toml --release` in the working checkout on record 019's
+database ended with `SIGNOFF PASS datr: 29 passed`, beside the clean run
+rather than after it. Release 2.0 is signed off only once a clean-checkout
+`make signoff` at one commit has passed to its end. Until they have, release 1.2 (record 018)
 is the signed-off release and its hand-off views are the ones to integrate.
 The figures below come from record 019's database and commit `d999445`,
 whose scripts equal `db20acc`'s.
@@ -99,9 +104,10 @@ Closed at this commit:
 
 Open:
 
-* `make signoff` in a clean checkout at one commit and `signoff run
-  signoff/datr.toml --release` after it. Release 2.0 is not signed off
-  until both pass.
+* `make signoff` in a clean checkout at one commit, to its end, and
+  `signoff run signoff/datr.toml --release` after it. A clean clone of
+  `d999445` rebuilt the same `final.def` and was stopped at the views; the
+  working checkout's `--release` run passed on the same database.
 * `scan_clk` insertion at SS is 349.6 ps against 350 ps and `clk_core`
   skew 76.4 ps against 80 ps. The latest register is `u_ctrl.state[2]`, not
   a spare. Sign-off's own `clock_skew_ns` figure reads 80.7 ps; sign-off sets
