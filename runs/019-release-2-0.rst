@@ -9,8 +9,8 @@ inserted after global placement and a hold repair margin of 16 ps. The
 floorplan notes derive the spare grid and the margin.
 
 Every run below was made in the working checkout with ``make gds`` and
-``make views``. The clean-checkout ``make signoff`` and the ``--release``
-run have not been made yet.
+``make views``, unless it names the clean clone. A clean-checkout ``make
+signoff`` has not yet run to its end.
 
 Tree stage
 ----------
