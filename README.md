@@ -148,8 +148,8 @@ and `make mutant-proofs`, builds the flow through global placement, the
 spare cells, scan stitching and detailed placement with the floorplan check
 (chains included) and the spare report with its planted faults, and runs
 `signoff run signoff/datr.toml --early` on the placed database. A clean
-clone with an empty `HOME` passed it in about 12 minutes at commit `390756b`
-(`THREADS=4`).
+clone with an empty `HOME` passed it in 10 minutes at commit `f800952`
+(`THREADS=4`); later commits change only documents.
 
 Other targets are listed by `make help`. `make signoff` builds every stage
 from synthesis to GDS and the views in `build/datr/`, then runs `signoff
