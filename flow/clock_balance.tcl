@@ -272,10 +272,65 @@ proc cell_delay {inst input output clock} {
     return [expr {$from eq "" || $to eq "" ? "" : $to - $from}]
 }
 
-# Take out the builder's delay buffers ahead of branches whose registers are
-# later than the domain's mean by more than the limit, latest first, as long
-# as the branch stays no earlier than the mean. Returns their number.
-proc trim_late_branches {domain limit count_limit} {
+# Whether a buffer may come out of a late branch: one of the builder's delay
+# buffers, or a leaf buffer of a small gated tree, whose registers the
+# tree's root buffer then drives itself. The builder gave gated trees of 11
+# to 13 registers a root and a level of leaves, and on the layout of record
+# 020 such trees (u_ctrl's sequencer and detector gates) held the latest
+# registers of clk_core, 35 to 37 ps after its mean, which put scan_clk
+# insertion at 351.4 ps at SS. Taking out the root instead left the clock
+# gate (ICGx1) driving both leaves, and its delay rose by about as much as
+# the root's.
+proc trim_candidate {inst tree_limit} {
+    if {[string match delaybuf_* [$inst getName]]} {
+        return 1
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return 0
+    }
+    # The leaf drives registers only
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} {
+            return 0
+        }
+    }
+    # Its driver is a buffer driven by a clock gate
+    set root ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq "" || ![regexp {^BUF} [[$root getMaster] getName]]} {
+        return 0
+    }
+    set gate_net [[$root findITerm A] getNet]
+    if {$gate_net eq "NULL"} {
+        return 0
+    }
+    set gated 0
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    # and the whole gated tree is small enough for the root to drive alone
+    return [expr {$gated && [llength [tree_sinks $input]] <= $tree_limit}]
+}
+
+# Take out buffers ahead of branches whose registers are later than the
+# domain's mean by more than the limit, latest first, as long as the branch
+# stays no earlier than the mean by more than half the limit: the builder's
+# delay buffers, and the leaf buffers of small gated trees (trim_candidate).
+# Returns their number.
+proc trim_late_branches {domain limit count_limit tree_limit} {
     set block [ord::get_db_block]
     set removed 0
     while {$removed < $count_limit} {
@@ -283,7 +338,7 @@ proc trim_late_branches {domain limit count_limit} {
         set best ""
         set best_late $limit
         foreach inst [$block getInsts] {
-            if {![string match delaybuf_* [$inst getName]]} continue
+            if {![trim_candidate $inst $tree_limit]} continue
             set sinks [tree_sinks [[$inst findITerm Y] getNet]]
             set total 0.0
             set count 0

@@ -29,12 +29,13 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Mend the trees on the extracted wires. A leaf buffer far from its bank
 # moves to it, since the clock-pin slew limit is 60 ps at TT and wire-bound
-# slews are about the same at SS. The builder's delay buffers ahead of late
-# branches come out, and early clock gates get delay at their clock pin,
+# slews are about the same at SS. The builder's delay buffers and the leaf
+# buffers of small gated trees come out ahead of late branches, and early
+# clock gates get delay at their clock pin,
 # which took clk_core's spread on the record 012 layout from 71 to 61 ps.
 source [file dirname [info script]]/clock_balance.tcl
 puts "eco: [relocate_slow_leaves $eco(leaf_slew_limit)] leaf buffers moved to their banks"
-puts "eco: [trim_late_branches $cts(reference_clock) $eco(branch_limit) $eco(trim_limit)] delay buffers taken out"
+puts "eco: [trim_late_branches $cts(reference_clock) $eco(branch_limit) $eco(trim_limit) $eco(trim_tree_sinks)] buffers taken out of late branches"
 puts "eco: [delay_early_gates $cts(reference_clock) $eco(branch_limit) extracted] delay buffers put at clock gates"
 
 # Balance the scan_clk branches again, since routing moved the trees' mean

@@ -224,7 +224,11 @@ set eco(setup_margin) 0
 set eco(hold_margin) 16
 set eco(leaf_slew_limit) 50
 set eco(branch_limit) 25
-set eco(trim_limit) 6
+# at most this many buffers come out of late branches; a gated tree of at
+# most trim_tree_sinks registers may lose its leaves, as many as the
+# builder itself hangs on one leaf buffer
+set eco(trim_limit) 20
+set eco(trim_tree_sinks) 16
 
 # hand-off views
 set handoff(port_domains) {
