@@ -315,7 +315,7 @@ made on release 2.0's database of run record 019 in the working checkout.
      - CI's flow through placement and stitching (``make ci-flow``), which
        inserts all 51 clusters
 
-Three more faults came up while the flow of release 2.0 was run. They are
+Five more faults came up while the flow of release 2.0 was run. They are
 listed here with the plan's findings, and the plan's text is kept where it
 differs.
 
@@ -367,4 +367,26 @@ differs.
      - Sign-off's ``equiv`` and ``structure`` on the final database, and
        ``make scan-shift`` (record 019: all pass; the second run, with the
        spares where they lie, failed ``equiv`` on 60 of them)
-
+   * - DR26
+     - ``optimize_mirroring`` in the tree stage's repair step mirrored one
+       cell more in the first clean-checkout run than in record 019, from
+       the same legalised placement, so every later stage and the final
+       database differ, and a figure that record 019 met with 0.4 ps to
+       spare (``scan_clk`` insertion) was missed by 1.4 ps.
+     - serious
+     - A rebuild is not taken to repeat bit for bit: the release is the
+       database of the clean-checkout run that passed, and the thin figure
+       gets room (DR27). The command's order of nets, by their addresses in
+       memory, is the tool's, and the flow does not work round it.
+     - Run record 020 (runs A and B: the same tree stage, 13,366 cells
+       mirrored, against 13,365 in record 019)
+   * - DR27
+     - The tree builder gives a gated tree of 11 to 13 registers a root
+       buffer and a level of leaf buffers, and the post-route stage took
+       out only the builder's delay buffers, so two such trees of the
+       control unit held ``clk_core``'s latest registers, 35 to 37 ps after
+       its mean, and ``scan_clk`` insertion reached 351.4 ps at SS.
+     - serious
+     - The post-route stage also takes out the leaf buffers of a late gated
+       tree of at most 16 registers, so that its root drives them.
+     - ``make clock-report`` on run B's final database (run record 020)

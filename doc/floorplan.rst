@@ -539,6 +539,9 @@ and the figures that count.
    * - the same: repair at 16 ps, +7.1 ps at FF after it (not used for the margin, seen after it was set)
      - release 2.0's database (run record "Release 2.0")
      - 8.9
+   * - the same, release 2.0 from a clean checkout: repair at 16 ps, +3.8 ps (run A) and +2.1 ps (run B) at FF after it (seen after the margin was set)
+     - run record "Release 2.0 from a clean checkout"
+     - 12.2, 13.9
    * - the flow's own timing on the final SPEF against sign-off, every mode and corner
      - release 1.1, run record "Closure run with the FIFO macro grid and the mended trees"
      - 0.1
@@ -553,8 +556,13 @@ and the figures that count.
      - 16
 
 The final route lays every net again after the repair, so its spread is
-random in sign and size, and the larger of the two seen is taken. Release
-1.2 ended at +0.8 ps in shift mode at FF, and release 2.0 ends at +7.1 ps in
-functional mode and +9.6 ps in shift mode at FF (sign-off ``slack``). ``make hold-report`` states the
+random in sign and size, and the larger of the two seen is taken. The
+clean-checkout runs of release 2.0 then lost 12.2 and 13.9 ps there, more
+than the 8.6 ps that the margin allows for. Hold stayed met at FF, with 3.8
+and 2.1 ps, but run B's 2.1 ps in functional mode is less than the 4 to 6 ps
+that the integrator's flat timing can take away. The margin was not raised
+after these runs. Release 1.2 ended at +0.8 ps in shift
+mode at FF, and release 2.0 ends at +2.1 ps in functional mode and +8.7 ps
+in shift mode at FF (sign-off ``slack``, run B of the record above). ``make hold-report`` states the
 worst hold of every group at SS, TT and FF in both modes, and the worst of
 each mode and corner against the margin.

@@ -48,13 +48,15 @@ database of run record 016 (``make signoff`` in a clean checkout of commit
 The views of release 1.2 were written the same way by ``make eco-views``
 into ``build/eco/views/`` from the ECO database, ``build/eco/final.odb``,
 of run record 018 (``make signoff`` in the clean checkout that the README
-names), and each passed its check below. They are the views to integrate;
-release 1.1's stay for a chip that does not take the ``SLIPS`` register.
+names), and each passed its check below. They were the views to integrate
+until release 2.0; release 1.1's stay for a chip that does not take the
+``SLIPS`` register.
 
-The views of release 2.0 were written by ``make views`` on the database of
-run record 019 in the working checkout, and each passed its check below.
-They become the views to integrate once release 2.0 is signed off from a
-clean checkout; until then release 1.2's stay the ones to take.
+The views of release 2.0 were written by ``make views`` on the final
+database of run record 020, run B (``make signoff`` in a clean checkout of
+commit ``22300b6``, ``final.def`` MD5
+``10d91e6717ae17f6a662bc2f18d38912``), and each passed its check below.
+They are the views to integrate.
 
 Every view except the two copies of committed files is written from the
 same routed database, so the names of instances, nets and pins agree across

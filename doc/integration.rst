@@ -17,9 +17,9 @@ places, the outline (389.9 x 114.5 um), the macro places and the power grid of
 releases 1.1 and 1.2, and the register map and behaviour of release 1.2. What
 changes for you is the following:
 
-* The hand-off views are written again from release 2.0's database. Take them
-  once release 2.0 is signed off. Until then the views of release 1.2 stay
-  valid.
+* The hand-off views are written again from release 2.0's database (run
+  record 020, run B: ``make signoff`` in a clean checkout of ``22300b6``),
+  which is signed off. Take them in place of release 1.2's.
 * Spare cells are placed over the standard-cell rows for later metal-only
   fixes. Such a fix changes only wires and vias on M1 to M7 and leaves M8 and
   M9 untouched.
@@ -28,12 +28,15 @@ changes for you is the following:
   lockup latches, so the tester's chain patterns change.
 
 The clock, hold, power and IR figures further down this page are those of
-releases 1.1 and 1.2. Release 2.0's database (run record 019, not yet signed
-off from a clean checkout) gives, at SS: insertion 320.0 ps on ``clk_core``,
-286.5 ps on ``clk_cfg``, 182.1 ps on ``clk_dec`` and 349.6 ps on
-``scan_clk``, and skew 76.4, 25.1, 38.9 and 76.4 ps. Its worst hold at FF is
-+7.1 ps in functional mode and +9.6 ps in shift mode, its power on the
-workload at TT 81.97 mW, and its static drop 1.15% on VDD and 1.47% on VSS.
+releases 1.1 and 1.2. Release 2.0's database (run record 020, run B) gives,
+at SS: insertion 309.7 ps on ``clk_core``, 285.3 ps on ``clk_cfg``, 182.8
+ps on ``clk_dec`` and 339.3 ps on ``scan_clk``, and skew 61.0, 24.0, 39.3
+and 61.0 ps. Its worst hold at FF is +2.1 ps in functional mode (registers
+of the fetch unit's second slot), less than the 4 to 6 ps that a block's
+hold can lose in flat timing at the top, so time hold at FF flat, with the
+block's SPEF, before you sign off the chip; in shift mode it is +8.7 ps. Its
+power on the workload at TT is 81.97 mW, and its static drop 1.15% on
+VDD and 1.47% on VSS.
 Balance your tree to the insertion figures of the release you take.
 
 Clocks

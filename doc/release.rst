@@ -14,17 +14,23 @@ with a listing taken from release 1.1. The layout gains 51 spare clusters
 stitched again (16 of 376 to 377 flip-flops, the spares at their ends), and
 hold is repaired to a margin of 16 ps.
 
-Release 2.0's database is that of run record 019 (``final.def`` MD5
-``2d428a09354dc90fdc60af1cb5985f6f``), built in the working checkout with
-the scripts of ``db20acc``. ``signoff run signoff/datr.toml --record`` on it
-ended with ``SIGNOFF PASS datr: 28 passed``, and every own script passed.
-A clean clone of ``d999445`` with an empty build folder rebuilt the same
-``final.def``; its ``make signoff`` was stopped at the views, before its
-sign-off run and own scripts. ``signoff run signoff/datr.toml --release`` in
-the working checkout on the same database ended with ``SIGNOFF PASS datr: 29
-passed``. Release 2.0 is signed off only once the clean-checkout ``make
-signoff`` has passed to its end, so its hand-off views are not yet the ones
-to integrate.
+Release 2.0's database is that of run B of run record 020 (``final.def``
+MD5 ``10d91e6717ae17f6a662bc2f18d38912``), built by ``make signoff
+THREADS=8`` in a clean clone of commit ``22300b6`` with an empty build
+folder. That run ended with ``SIGNOFF PASS datr: 28 passed`` (``lock`` not
+applicable in the clone) and every own script passing, the spare report
+included. ``signoff run signoff/datr.toml --release`` after it, in the
+working checkout at the same commit on run B's build folder, ended with
+``SIGNOFF PASS datr: 29 passed`` (``lock`` included). Its hand-off views are the ones to integrate.
+
+A first clean-checkout run, of ``4fb86a5`` (run A), passed sign-off but
+failed the clock report: ``scan_clk`` insertion was 351.4 ps at SS against
+350 ps. Its tree stage had mirrored one cell more than the working run of
+record 019, whose database had 349.6 ps there (DR26). The post-route stage
+of ``22300b6`` also takes out the leaf buffers of small late gated trees
+(DR27), which brought that figure to 339.3 ps. Record 019's database
+and its ``--record`` rows stay as the first complete database of release
+2.0; run B's figures lie within sign-off's 2% of them (``record`` passed).
 
 Releases 1.1 and 1.2 are rebuilt from commit ``5c39ea8``: ``make gds``
 gives release 1.1 (``final.def`` MD5 ``8911a58e621b9da7902f5ae11e3fc1bf``)
@@ -42,24 +48,29 @@ Open items of release 2.0
    * - item
      - figure
      - cause
-   * - sign-off from a clean checkout
-     - not run to its end
-     - the clean clone rebuilt the same ``final.def`` and was stopped at
-       the views; its sign-off run and own scripts take about another hour
    * - ``scan_clk`` insertion at SS
-     - 349.6 ps against 350 ps (``clk_core`` skew 76.4 ps against 80 ps)
-     - met; the latest register is ``u_ctrl.state[2]``; the database with
-       the spares stitched where they lie had 341.3 ps
+     - 339.3 ps against 350 ps (``clk_core`` skew 61.0 ps against 80 ps)
+     - met; run A, before the post-route stage took out the late gated
+       trees' leaves, had 351.4 ps
+   * - repeatable rebuild
+     - the tree stage's repair step mirrored 13,366 cells in both
+       clean-checkout runs and 13,365 in record 019's working run
+     - ``optimize_mirroring`` orders nets of equal length by address
+       (DR26); a rebuild can differ from release 2.0's ``final.def`` from
+       that stage on
    * - hold at FF
-     - +7.1 ps (func), +9.6 ps (shift), against a repair margin of 16 ps
-     - met; the final route took 8.9 ps from the repaired figures
+     - +2.1 ps (func), +8.7 ps (shift), against a repair margin of 16 ps
+     - met; the final route took 13.9 ps from the repaired figures
    * - sign-off's ``clock_skew_ns`` figure
-     - 80.7 ps
+     - 80.1 ps
      - sign-off sets no bar on it; how it differs from the clock report's
-       figure per domain (76.4 ps) was not analysed
+       figure per domain (61.0 ps) was not analysed
    * - DRC coverage
-     - 94 of the die's 468 windows
-     - sign-off's deck runs on a drawn sample of windows by default
+     - 94 of the die's 468 windows in each run
+     - sign-off's deck runs on a drawn sample of windows by default; four
+       more draws (``--seed`` 2 to 5) on record 019's database found no
+       violation, nor did two (``--seed`` 2 and 3) on release 2.0's; how
+       many distinct windows the draws cover together was not counted
    * - metal-only fix from the spares
      - not tried
      - DR20 is covered only by the fix that follows release 2.0
@@ -134,8 +145,11 @@ Open items of release 1.2
      - met at every mode and corner; the ECO's repair takes only what
        misses, with no margin
    * - DRC coverage
-     - 94 of the die's 468 windows
-     - sign-off's deck runs on a drawn sample of windows by default
+     - 94 of the die's 468 windows in each run
+     - sign-off's deck runs on a drawn sample of windows by default; four
+       more draws (``--seed`` 2 to 5) on record 019's database found no
+       violation, nor did two (``--seed`` 2 and 3) on release 2.0's; how
+       many distinct windows the draws cover together was not counted
    * - the clean run's checkout
      - the clone of ``10ee96c`` was fast-forwarded three times, to
        ``2d857ea``, before the steps that read the changed files (run

@@ -9,8 +9,10 @@ inserted after global placement and a hold repair margin of 16 ps. The
 floorplan notes derive the spare grid and the margin.
 
 Every run below was made in the working checkout with ``make gds`` and
-``make views``, unless it names the clean clone. A clean-checkout ``make
-signoff`` has not yet run to its end.
+``make views``, unless it names the clean clone. The clean-checkout runs
+of ``make signoff`` are in run record 020, whose run B is the database of
+release 2.0; this record's database is the first complete one, and its
+``--record`` rows stay.
 
 Tree stage
 ----------
@@ -194,17 +196,15 @@ report's groups.
 Not met, unchecked or thin
 --------------------------
 
-* ``make signoff`` in a clean checkout has not been run to its end, so
-  release 2.0 is not signed off. Release 1.2 stays the release to integrate.
-  A clean clone of ``d999445`` with an empty build folder rebuilt every
+* ``make signoff`` in a clean checkout did not run to its end here. A
+  clean clone of ``d999445`` with an empty build folder rebuilt every
   stage through GDS with the same fingerprints as this run, ``final.def`` MD5
   ``2d428a09354dc90fdc60af1cb5985f6f`` included, in about 63 minutes; its
-  ``make signoff`` was stopped while it wrote the views, before its sign-off
-  run and own scripts.
-  ``signoff run signoff/datr.toml --release`` in the working checkout on
-  this run's database, with the record rows committed, ended with
-  ``SIGNOFF PASS datr: 29 passed`` (``record`` 18 of 18); it stands beside
-  the clean run, not after it.
+  ``make signoff`` was stopped while it wrote the views. ``signoff run
+  signoff/datr.toml --release`` in the working checkout on this run's
+  database ended with ``SIGNOFF PASS datr: 29 passed`` (``record`` 18 of 18),
+  beside the clean run, not after it. Run record 020 has the clean-checkout
+  runs to their end.
 * ``scan_clk`` insertion at SS is 349.6 ps against 350 ps, and ``clk_core``
   skew 76.4 ps against 80 ps. The latest register is ``u_ctrl.state[2]``,
   not a spare. The second run had 341.3 and 68.7 ps with the spares

@@ -164,6 +164,28 @@ are standard cells without taps, fill and decap.
      - 6,207 before fill
      - 42,917
      - 019
+   * - release 2.0, ``make signoff`` in a clean clone of 4fb86a5 (run A)
+     - ``rtl/`` equal to the locked RTL
+     - GDS, views, full sign-off (passed) and own scripts; the clock report failed (``scan_clk`` insertion 351.4 ps at SS)
+     - +26.8 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+3.8 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 6,207 before fill
+     - 42,916
+     - 020
+   * - release 2.0, ``make signoff`` in a clean clone of 22300b6 (run B): leaf buffers out of late gated trees
+     - ``rtl/`` equal to the locked RTL
+     - GDS, views, ``make signoff`` to its end with every step passing; ``--release`` after it
+     - +27.1 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+2.1 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 6,202 before fill
+     - 42,917
+     - 020
 
 Records
 -------
@@ -187,3 +209,4 @@ Records
 * 017 Repeatable floorplan: release 1.1 rebuilt on any host
 * 018 Release 1.2: the SLIPS register as a functional ECO
 * 019 Release 2.0: SLIPS in the RTL, spare cells and a full run of the flow
+* 020 Release 2.0 from a clean checkout
