@@ -15,7 +15,7 @@ Run A: clean clone of 4fb86a5
 
 Stage times at 8 threads: synthesis 96 s, global placement 282 s, trees
 605 s and 232 s, routing 1,359 s, post-route repair 1,450 s, about 70
-minutes to GDS; the views took 14 minutes, sign-off 33 minutes (``-j 4``)
+minutes to GDS; the views took 12 minutes, sign-off 33 minutes (``-j 4``)
 and the own scripts 32 minutes.
 
 Every stage through the tree stage (``5_1_cts.odb``) gave the same database
