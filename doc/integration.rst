@@ -99,7 +99,8 @@ low and asynchronous at the pins. Inside, each is synchronized by a
 two-stage synchronizer in every domain that uses it and acts as a
 synchronous reset, so the clocks must run while a reset is asserted.
 
-Hold each reset low for at least 16 ns with ``clk_core``, ``clk_cfg`` and
+Hold each reset low for at least 16 ns, and for at least 16 ``clk_dec`` cycles
+when ``clk_dec`` runs below 1.0 GHz, with ``clk_core``, ``clk_cfg`` and
 ``clk_dec`` running. This covers 17 ``clk_core``, 8 ``clk_cfg`` and 16
 ``clk_dec`` cycles, which is the synchronizer of the reset's own domain, three
 cycles for each other domain's view of it, and the reset of both sides of each
@@ -115,6 +116,10 @@ section "Resets". Note these effects at the boundary:
   while either ``clk_core`` or ``clk_dec`` is in reset.
 * While ``clk_core`` is in reset, a write to ``CONTROL`` is answered with
   SLVERR.
+* Reset the master's side of the ``cfg_`` port with ``rst_cfg_n``, because
+  AXI4-Lite has one reset for both sides of a port. What happens to a request
+  that the reset meets is given in the interface description, section
+  "Resets".
 * A ``clk_core`` reset alone does not cut the output frame. The block
   completes the frame with zero beats, so the decoder must go on taking beats
   to the frame's length.

@@ -159,7 +159,9 @@ is written into the sample store. The end beat is accepted if its beat number
 ``T = floor(B/128) + 1``. The tolerance lets a sector whose disk speed differs
 from nominal by up to about 0.75% be held whole. The sector is then HELD with
 ``4b`` captured samples (``CAPTURED``), its number becomes ``STATUS.STORED_TAG``,
-and CAPTURE_DONE is raised.
+and CAPTURE_DONE is raised. ``STATUS.STORED_TAG`` and ``CAPTURED`` keep these
+values, through a RELEASE or a failed capture, until the next sector is held or
+a ``clk_core`` reset.
 
 A capture fails, raises CAPTURE_ERROR and returns to ARMED when:
 
@@ -169,6 +171,10 @@ A capture fails, raises CAPTURE_ERROR and returns to ARMED when:
 A start beat during CAPTURE restarts the capture at word 0 with the new sector.
 A beat with both markers is a sector of one beat. Beats that arrive in HELD,
 FROZEN or PASS are not captured.
+
+The front end has no ready, so a beat in the first four ``clk_core`` cycles
+after a ``clk_core`` reset ends may be dropped. A start beat among them may be
+counted in ``STATUS.LAST_TAG`` without beginning a capture.
 
 Commands
 ~~~~~~~~
@@ -196,7 +202,8 @@ with SLVERR and has no effect.
    * - FREEZE
      - rejected
      - to FROZEN; clears the soft set
-     - stays FROZEN; clears the soft set
+     - stays FROZEN and clears the soft-set flag. A load in progress goes on,
+       and its last mark sets the flag again with LOAD_DONE.
      - accepted, no effect (the sector stays frozen)
    * - START
      - rejected
@@ -210,11 +217,12 @@ with SLVERR and has no effect.
      - ends the pass at once (PASS_ABORTED), then as at the end of a pass
 
 A pass starts in the first cycle in which the state is FROZEN, START is
-pending, a full soft set is stored (``STATUS.SOFT_FULL``), the output stream
-has finished its previous frame (``STATUS.OUT_BUSY`` low) and ``clk_dec`` is out
-of reset. Starting a pass clears START pending and the soft-set flag, so every
-pass needs a new complete soft load. A pass copies ``LOOP_GAINS`` and ``SLIP``
-in its first cycle and keeps them to its end.
+pending, the soft-set flag (``STATUS.SOFT_FULL``) has been set since the cycle
+before, the output stream has finished its previous frame (``STATUS.OUT_BUSY``
+low), ``clk_dec`` is out of reset and no command reaches the sequencer.
+Starting a pass clears START pending and the soft-set flag, so every pass needs
+a new complete soft load. A pass copies ``LOOP_GAINS`` and ``SLIP`` in its
+first cycle and keeps them to its end.
 
 At the end of a pass, the state returns to FROZEN, or to ARMED if a RELEASE was
 accepted during the pass. PASS_DONE is raised and ``PASS_CYCLES`` is updated
@@ -260,7 +268,9 @@ exactly on beat ``K`` sets the flag and raises LOAD_DONE. A last mark on
 another beat, or beat ``K`` without one, raises LOAD_ERROR. The flag then stays
 clear, and the rest of that load, up to its last mark, is taken and discarded.
 When a RELEASE or a ``clk_core`` reset interrupts a load, the rest of it, up to
-its last mark, is also taken and discarded.
+its last mark, is also taken and discarded. A load of which a beat was taken
+before the RELEASE reached the sequencer is discarded whole and raises no
+event.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -285,7 +295,9 @@ A new pass can start only once the previous frame is complete.
 Resets
 ~~~~~~
 
-Each reset must be held low for at least 16 ns, with all four clocks running.
+Each reset must be held low for at least 16 ns, and for at least 16 ``clk_dec``
+cycles when ``clk_dec`` runs below 1.0 GHz, with ``clk_core``, ``clk_cfg`` and
+``clk_dec`` running.
 That covers the two-stage synchronizer of each domain, the other domains' view
 of it and the FIFO reset handshakes. Each reset may be applied alone, in any
 cycle, and at any length above the minimum.
@@ -300,6 +312,9 @@ cycle, and at any length above the minimum.
        the soft-set flag, a pending START and the sector number, and empties
        the soft FIFO. The output stream completes its frame with zero beats.
        While it lasts, a write to ``CONTROL`` is answered with SLVERR.
+       The reset raises no event (no PASS_ABORTED for a pass that it ends),
+       and an event that is less than eight ``clk_core`` cycles old when the
+       reset begins may be lost.
    * - ``rst_cfg_n``
      - returns ``EVENTS``, ``IRQ_ENABLE``, ``SECTOR_LENGTH``, ``LOOP_GAINS``
        and ``SLIP`` to their reset values. ``STATUS``, ``PASS_CYCLES``,
@@ -307,6 +322,12 @@ cycle, and at any length above the minimum.
        values. A running pass continues with the settings that it copied.
        Commands written before the reset are not repeated by it. An event that
        happens during the reset is reported once the reset ends.
+       Reset the master's side of the port with ``rst_cfg_n`` as well. A
+       request that the reset meets before its response is presented,
+       including one taken in the first ``clk_cfg`` cycles after the pin
+       falls, has no effect, and any response to it falls within the master's
+       reset. A command whose B response was presented before the pin fell is
+       carried out.
    * - ``rst_dec_n``
      - aborts a running pass (PASS_ABORTED), discards a partial soft load and
        the soft-set flag, drops the output frame, and empties both FIFOs. The
@@ -367,7 +388,7 @@ data zero) and have no effect.
      - LOOP_GAINS
      - RW
      - 0x0A04_0806
-     - KP [7:0], KP_SHIFT [11:8], KI [23:16], KI_SHIFT [27:24]
+     - KP [7:0], KP_SHIFT [11:8], KI [23:16], KI_SHIFT [27:24], with KP and KI unsigned (0 to 255)
    * - 0x1C
      - SLIP
      - RW
@@ -377,7 +398,7 @@ data zero) and have no effect.
      - PASS_CYCLES
      - RO
      - 0
-     - CYCLES [19:0], the length of the last complete pass in ``clk_core`` cycles
+     - CYCLES [19:0], the length of the last complete pass in ``clk_core`` cycles, saturating at 0xFFFFF
    * - 0x24
      - LANES
      - RO
@@ -396,15 +417,22 @@ data zero) and have no effect.
 
 Field notes:
 
-* A write to ``SECTOR_LENGTH`` with LENGTH 0 or above 36,864 is answered with
-  SLVERR and leaves the register unchanged. A capture uses the value that was
-  set when its start beat arrived.
+* A write to ``CONTROL`` with the strobe of byte 1 low takes TAG from the last
+  write to ``CONTROL`` that enabled byte 1 and was answered with OKAY (0 after a
+  ``clk_cfg`` reset).
+* A write to ``SECTOR_LENGTH`` is answered with SLVERR, and leaves the register
+  unchanged, when LENGTH after its byte strobes are applied is 0 or above
+  36,864. A capture uses the value that was set when its start beat arrived.
 * STATUS fields that come from ``clk_core`` (all but CORE_RESET) read as zero
   while ``clk_core`` is in reset. CORE_RESET is high while ``clk_core`` is in
   reset.
 * STATUS.OUT_BUSY is high from the start of a pass until the ``clk_dec`` side
-  has sent the last beat of its frame.
-* STATUS.LOAD_ACTIVE is high after the first beat of a load until its last.
+  has sent the last beat of its frame. It is also high, with no frame, while
+  ``clk_dec`` is in reset and for up to eight ``clk_core`` cycles after a
+  ``clk_core`` or ``clk_dec`` reset ends.
+* STATUS.LOAD_ACTIVE is high after the first beat of a load until its last. It
+  is low while the rest of a load is taken and discarded, after LOAD_ERROR, a
+  RELEASE or a ``clk_core`` reset.
 * ``PASS_CYCLES`` counts from the first cycle of PASS (cycle 1) to the cycle in
   which the last output beat is written into the output FIFO.
 * ``SLIPS.DELETED`` counts the groups of the pass whose slip was ``+NOM`` (one
@@ -433,10 +461,12 @@ events of one kind within that time may set the bit once.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-* AW and W may come in either order or together. The write is performed once
-  both have been taken, and its B response is held until taken. A new AW or W
-  is not taken while a B response is pending.
-* AR is taken when no R response is pending, and R is held until taken.
+* AW and W may come in either order or together. ``cfg_awready`` and
+  ``cfg_wready`` are high while no request of their channel is held and no B
+  response is pending. The write is performed once both have been taken.
+* ``cfg_arready`` is high while no read is held and no R response is pending.
+* Each response is presented in the second ``clk_cfg`` cycle after the
+  handshake that completes its request, and is held until taken.
 * When a write is performed and a read is taken in the same cycle, the read
   returns the value from after the write.
 * A command reaches the sequencer within four ``clk_core`` cycles of its B

@@ -376,13 +376,13 @@ With the decoder always ready, the length is exact. Counting the first cycle
 of PASS as cycle 1, the window is full in cycle 14, group 0 issues in cycle 15
 and reaches the lane outputs in cycle 22, and each later group follows one
 cycle after the one before. The output packer writes the last beat in the
-cycle after the last group arrives, so at P = 5 ``PASS_CYCLES`` is ``G + 22``
-(7,395 for a full sector). It is ``G + 23`` when the last group both completes
-a beat and starts another, which happens when
-``8 x (floor(5(G - 1)/8) + 1) < L`` (for example ``L = 60``), because the
-packer then writes two beats from that group on consecutive cycles.
+cycle after the last group arrives, so at every P from 3 to 5 ``PASS_CYCLES``
+is ``G + 22`` (7,395 for a full sector at P = 5). It is ``G + 23`` when the
+last group both completes a beat and starts another, which happens when
+``8 x (floor(P(G - 1)/8) + 1) < L`` (for example ``L = 60`` at P = 5), because
+the packer then writes two beats from that group on consecutive cycles.
 PASS_DONE and ``SLIPS`` follow in cycle ``G + 25`` in either case (7,398 for
-a full sector), once the slip counts have taken the last group.
+a full sector at P = 5), once the slip counts have taken the last group.
 
 Unit interfaces
 ---------------
@@ -588,19 +588,20 @@ read. At pass start ``clk_core`` holds the frame length (in beats) stable and
 raises ``frame_req``. The ``clk_dec`` side sees it, takes the length and raises
 ``frame_busy``, and ``clk_core`` drops ``frame_req`` when it sees
 ``frame_busy``. ``clk_core`` also holds ``frame_abort``, whose reset value is 1,
-from an ABORT or a ``clk_core`` reset until it sees ``frame_busy`` low. The
-``clk_dec`` side counts the beats that it presents. On ``frame_abort`` it stops
-reading the FIFO, holds a presented beat until taken, and sends zero beats up
-to the frame length. Then it sets its read pointer to the synchronized write
-pointer, which is still because no pass runs, and drops ``frame_busy``. A
-new pass waits until ``frame_busy`` is low.
+from the abort of a running pass or a ``clk_core`` reset until it sees
+``frame_busy`` low. The ``clk_dec`` side counts the beats that it presents. On
+``frame_abort`` it stops reading the FIFO, holds a presented beat until taken,
+and sends zero beats up to the frame length. Then it sets its read pointer to
+the synchronized write pointer, which is still because no pass runs, and drops
+``frame_busy``. A new pass waits until ``frame_busy`` is low.
 
 Resets
 ------
 
 Each reset is synchronized in its own domain by ``datr_reset_sync`` and used
 as a synchronous reset, because ASAP7's scan flip-flop has no asynchronous
-reset. The minimum length of 16 ns covers 17 ``clk_core``, 8 ``clk_cfg`` and
+reset. The minimum length is 16 ns, and 16 ``clk_dec`` cycles when ``clk_dec``
+runs below 1.0 GHz. At 1.0 GHz it covers 17 ``clk_core``, 8 ``clk_cfg`` and
 16 ``clk_dec`` cycles: the two-stage synchronizer of the reset's own domain,
 three cycles for each other domain's view of it, and the FIFO's reset on both
 sides. Every clock gate's functional enable includes its domain's reset, so
