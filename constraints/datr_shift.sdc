@@ -7,8 +7,28 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 # Select scan_clk in all three clock muxes.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Keep every scan flop on its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Find the loads of scan_en behind its buffers, but the clock gates
+set scan_enable_loads {}
+set pending [get_nets scan_en]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend pending {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {![string match ICG* $master]} {
+            lappend scan_enable_loads $pin
+        }
+    }
+}
+
+# Keep every scan flop on its scan input, and the macro enables and scan-out
+# gates in their shift state. Hold scan_en at 1 on those loads and not at the
+# port, because OpenSTA passes no clock edge through an ICG whose SE or ENA is
+# held at 1, and every register behind a gate would go untimed. A gate with
+# SE high passes its clock in silicon.
+set_case_analysis 1 $scan_enable_loads
 
 # Disable the checks at every scan flop's data input but the reset
 # synchronizers'. With scan_en high no flop captures D, but the timer still
@@ -44,8 +64,8 @@ source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 
 # scan
-set_input_delay {*}$scan_reference -max 2000 [get_ports scan_in*]
-set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_reference -max 2000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_reference -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
 

@@ -449,9 +449,9 @@ Timing exceptions
    * - ``scan_mode`` and ``scan_en`` held at 0
      - func
      - the clock muxes select the functional clocks and every scan flip-flop takes its functional input
-   * - ``scan_mode`` and ``scan_en`` held at 1
+   * - ``scan_mode`` held at 1, and ``scan_en`` held at 1 on each of its loads but the ``SE`` and ``ENA`` pins of the clock gates
      - shift
-     - the clock muxes select ``scan_clk`` and every scan flip-flop takes its scan input
+     - the clock muxes select ``scan_clk`` and every scan flip-flop takes its scan input. OpenSTA passes no clock edge through an ICG whose ``SE`` or ``ENA`` is held at 1, so a constant on the ``scan_en`` port would leave every register behind a gate without a clock, while the gate passes its clock in silicon
    * - ``scan_clk`` logically exclusive with the functional clocks
      - flow
      - each clock mux passes exactly one of them, and the flow file leaves ``scan_mode`` free

@@ -170,7 +170,7 @@ output with a 10 fF load.
      - 1,020 ps
      - 1,020 ps
    * - west
-     - ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_en`` in; ``scan_out`` out
      - ``scan_clk``
      - shift
      - 2,000 ps
@@ -184,8 +184,16 @@ output with a 10 fF load.
 
 In func mode ``scan_in`` has only a nominal budget against ``clk_core``,
 because it reaches only the scan inputs of the flip-flops, which that mode
-does not use. ``scan_en`` and ``scan_mode`` are held constant in each mode, so
-they have no budget and must not change while the block runs in a mode.
+does not use. ``scan_mode`` is held constant in each mode and ``scan_en`` in
+func mode, so they have no budget there and must not change while the block
+runs in a mode.
+
+In shift mode the resolved file holds ``scan_en`` at 1 on each of its loads
+inside the block but the clock gates, pin by pin, because OpenSTA passes no
+clock edge through an ICG whose ``SE`` or ``ENA`` is held at 1. The port then
+carries the scan budget to the gates' ``SE`` and ``ENA`` pins. Hold the top's
+scan enable in the same way and not at a port, or every register behind a
+clock gate goes untimed without a warning.
 
 Supply grid
 -----------

@@ -240,3 +240,6 @@ set handoff(port_domains) {
     rst_* asynchronous
     scan_* scan_clk
 }
+# a mode's resolved and committed constraints must time hold at this share of
+# func mode's endpoints at least
+set handoff(hold_endpoint_share) 0.9

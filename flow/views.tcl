@@ -64,6 +64,19 @@ proc slack_figures {corners} {
     return $lines
 }
 
+# Count the cell pins that end a timed hold path at one corner. The timer
+# warns of no register whose clock stops at a gate, so only the count shows it.
+proc hold_endpoints {corner} {
+    set count 0
+    foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[string first / [get_full_name [get_property $path endpoint]]] >= 0} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Give the slack of the first path in ps, or none
 proc worst_slack {paths} {
     if {![llength $paths]} {
@@ -199,6 +212,14 @@ switch $view {
         puts $file [join $figures \n]
         close $file
         puts "views: wrote $resolved and $views/datr_$mode.reasons.sdc, [llength $figures] slack figures"
+
+        # Keep the count of timed hold endpoints for the same check
+        set corner [lindex $corners 0]
+        set count [hold_endpoints $corner]
+        set file [open $work/datr_$mode.endpoints w]
+        puts $file "$corner $count"
+        close $file
+        puts "views: $count cell pins end a timed hold path at $corner with constraints/datr_$mode.sdc"
     }
 
     slews {

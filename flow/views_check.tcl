@@ -395,6 +395,34 @@ switch $check {
                 }
             }
             puts "views_check: [llength $figures] slack figures compared"
+
+            # Count the timed hold endpoints with both files. Each register
+            # is checked once in every mode, on D or on SI, so a mode with
+            # clearly fewer than func mode has lost clocks.
+            set corner [lindex $corners 0]
+            set count [hold_endpoints $corner]
+            set counts [dict create]
+            foreach counted [lsort -unique [list func $mode]] {
+                set path $work/datr_$counted.endpoints
+                if {![file exists $path] || [scan [read_text $path] "%s %d" at number] != 2 || $at ne $corner} {
+                    fail "no count of $corner hold endpoints for $counted mode in $path"
+                    continue
+                }
+                dict set counts $counted $number
+            }
+            if {[dict size $counts] == [llength [lsort -unique [list func $mode]]]} {
+                set committed [dict get $counts $mode]
+                set reference [dict get $counts func]
+                puts "views_check: $count cell pins end a timed hold path at $corner, $committed with the committed file, $reference in func mode"
+                if {$count != $committed} {
+                    fail "$count timed hold endpoints at $corner against $committed with the committed file"
+                }
+                foreach {label number} [list resolved $count committed $committed] {
+                    if {$number < $handoff(hold_endpoint_share) * $reference} {
+                        fail "$number timed hold endpoints at $corner with the $label $mode file, against $reference in func mode"
+                    }
+                }
+            }
         }
     }
 

@@ -58,6 +58,9 @@ $(VIEWS)/datr_%.sdc: $(STAMPS)/views_timing.key
 	$(call run_stage,7_view_sdc_$*,DATR_VIEW=sdc DATR_MODE=$* $(VIEW_RUN))
 	$(call run_stage,7_view_sdc_$*_check,DATR_VIEW=check DATR_CHECK=sdc DATR_FILE=$@ $(VIEW_RUN))
 
+# the shift check counts its hold endpoints against func mode's
+$(VIEWS)/datr_shift.sdc: $(VIEWS)/datr_func.sdc
+
 # copies of the routed layout and its parasitics
 $(VIEWS)/datr.spef: $(BUILD)/final.spef
 	@mkdir -p $(VIEWS)

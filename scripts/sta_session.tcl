@@ -71,9 +71,6 @@ proc load_session {corner mode} {
     } else {
         estimate_parasitics -placement
     }
-    if {$mode eq "shift"} {
-        puts "$report_name: $corner $mode [release_clock_gates]"
-    }
     puts "$report_name: $corner $mode loaded in [expr {[clock seconds] - $start}] s"
 }
 
@@ -112,39 +109,6 @@ proc check_annotation {} {
     if {[llength $missing]} {
         error "[llength $missing] driven nets have no parasitics in the SPEF, for example [lrange $missing 0 4]"
     }
-}
-
-# Take the scan enable off the clock gates. OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1, which would leave the registers
-# behind every gate off the tree in shift mode. Every other load of scan_en
-# keeps the constant, and a gate with SE high passes the clock in silicon.
-proc release_clock_gates {} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm scan_en]
-    if {$port eq "NULL"} {
-        error "scan_en port is missing"
-    }
-    set pending [list [$port getNet]]
-    set loads {}
-    set gates 0
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB)} $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                incr gates
-            } else {
-                lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $loads
-    return "scan_en held at 1 on [llength $loads] pins and released on $gates clock gates"
 }
 
 # Measure the session named by the environment and leave
