@@ -10,7 +10,7 @@ BUILD ?= build/datr
 
 .PHONY: help
 help:
-	@echo "flow:    make synth | floorplan | pdn | global-place | stitch | place | cts | route | eco | finish | gds   (THREADS=$(THREADS), BUILD=$(BUILD))"
+	@echo "flow:    make synth | floorplan | pdn | global-place | stitch | place | cts | route | eco | fix | finish | gds   (THREADS=$(THREADS), BUILD=$(BUILD))"
 	@echo "views:   make extract | views"
 	@echo "checks:  make ci | signoff | own-checks | hold-report | cell-report | clock-report | timing-report | scan-shift | xcheck | xcheck-netlist | workload-netlist | check-floorplan"
 

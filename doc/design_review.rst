@@ -390,3 +390,31 @@ differs.
      - The post-route stage also takes out the leaf buffers of a late gated
        tree of at most 16 registers, so that its root drives them.
      - ``make clock-report`` on run B's final database (run record 020)
+   * - DR28
+     - The shift-mode SDC held ``scan_en`` at 1 on its port, and OpenSTA
+       passes no clock edge through an ICG whose ``SE`` or ``ENA`` is held
+       at 1. Only the own hold, clock and timing reports moved the constant
+       in their session, so sign-off's shift mode, the views stage and the
+       resolved hand-off file timed hold at 259 cell pins at SS against
+       7,716 in func mode, without a warning.
+     - serious
+     - The shift SDC holds ``scan_en`` at 1 on each of its loads but the
+       clock gates' ``SE`` and ``ENA`` pins, found by query, and the port
+       carries the scan budget to those gate pins. The reports read the file
+       as sign-off does.
+     - The views check of each resolved SDC counts the timed hold endpoints
+       against func mode (run record 021: it failed with the earlier file,
+       259 against 7,716, and passes with this one)
+   * - DR29
+     - With ``scan_en`` timed in shift mode, sign-off's ``electrical``
+       found the port meeting the 16 scan-out gates without a buffer (the
+       stitch stage hangs them on the port's own net), and a rebuild on
+       another machine ended the post-route stage with 36 to 47 pins over
+       the 320 ps slew limit on a placement buffer's 91-load net, which the
+       final route had lengthened after the stage's repair.
+     - serious
+     - A last repair stage on the routed database moves those gates behind
+       the port buffer, repairs slew, repairs hold to the 16 ps margin
+       again, routes every net anew and stops if a slew, capacitance or
+       hold violation is left.
+     - Sign-off's ``electrical`` on the final database (run record 021)

@@ -1,7 +1,7 @@
 # DATR fill and final database
 
 source [file dirname [info script]]/load.tcl
-load_stage 6_3_eco.odb
+load_stage 6_4_fix.odb
 set block [ord::get_db_block]
 
 # Fill every free site

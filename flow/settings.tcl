@@ -230,6 +230,10 @@ set eco(branch_limit) 25
 set eco(trim_limit) 20
 set eco(trim_tree_sinks) 16
 
+# last repairs on the routed database
+set fix(slew_margin) 20
+set fix(cap_margin) 20
+
 # hand-off views
 set handoff(port_domains) {
     clk_* clock
