@@ -517,11 +517,12 @@ cells included; the hold repair stage must release ``HB*xp67`` before it runs.
 Hold repair margin
 ------------------
 
-Hold is repaired twice, after the trees on placement estimates and after
-routing on extracted wires, at SS, TT and FF in one session with
-``scan_en`` free. It binds at FF. Release 2.0 repairs to 16 ps at both stages
-(``cts(hold_margin)`` and ``eco(hold_margin)``), where release 1.1 used 10 and
-5 ps. The margin is the sum of the spreads seen between the repair's figures
+Hold is repaired after the trees on placement estimates, and on extracted
+wires in the post-route stage and again in the last repair stage, each of
+which then routes every net anew. Every repair runs at SS, TT and FF in one
+session with ``scan_en`` free. It binds at FF. Release 2.0 repairs to 16 ps
+at every stage (``cts(hold_margin)`` and ``eco(hold_margin)``, which the last
+repair stage uses too), where release 1.1 used 10 and 5 ps. The margin is the sum of the spreads seen between the repair's figures
 and the figures that count.
 
 .. list-table::
@@ -542,6 +543,9 @@ and the figures that count.
    * - the same, release 2.0 from a clean checkout: repair at 16 ps, +3.8 ps (run A) and +2.1 ps (run B) at FF after it (seen after the margin was set)
      - run record "Release 2.0 from a clean checkout"
      - 12.2, 13.9
+   * - the same, release 2.0.1's rebuild: repair at 16 ps, +2.5 ps at FF after the post-route stage's route and +15.9 ps after the last repair stage's (the flow's own timing, seen after the margin was set)
+     - run record "Shift constraints through the clock gates, and release 2.0.1"
+     - 13.5, 0.1
    * - the flow's own timing on the final SPEF against sign-off, every mode and corner
      - release 1.1, run record "Closure run with the FIFO macro grid and the mended trees"
      - 0.1
@@ -562,7 +566,12 @@ than the 8.6 ps that the margin allows for. Hold stayed met at FF, with 3.8
 and 2.1 ps, but run B's 2.1 ps in functional mode is less than the 4 to 6 ps
 that the integrator's flat timing can take away. The margin was not raised
 after these runs. Release 1.2 ended at +0.8 ps in shift
-mode at FF, and release 2.0 ends at +2.1 ps in functional mode and +8.7 ps
-in shift mode at FF (sign-off ``slack``, run B of the record above). ``make hold-report`` states the
+mode at FF, release 2.0 at +2.1 ps in functional mode and +8.7 ps in shift
+mode (sign-off ``slack``, run B of the record above), and release 2.0.1
+ends at +8.0 ps in functional mode and +9.6 ps in shift mode at FF
+(sign-off ``slack``, run record "Shift constraints through the clock
+gates, and release 2.0.1"). On the same wires the last repair stage's own
+timing read +15.9 ps at FF, and the difference from sign-off's figure was
+not analysed. ``make hold-report`` states the
 worst hold of every group at SS, TT and FF in both modes, and the worst of
 each mode and corner against the margin.

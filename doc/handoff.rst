@@ -52,11 +52,14 @@ names), and each passed its check below. They were the views to integrate
 until release 2.0; release 1.1's stay for a chip that does not take the
 ``SLIPS`` register.
 
-The views of release 2.0 were written by ``make views`` on the final
-database of run record 020, run B (``make signoff`` in a clean checkout of
-commit ``22300b6``, ``final.def`` MD5
-``10d91e6717ae17f6a662bc2f18d38912``), and each passed its check below.
-They are the views to integrate.
+The views of release 2.0.1 were written by ``make views`` on the final
+database of run record 021 (``final.def`` MD5
+``e099c5aa06d956fbbfdbe027d63482e6``, ``make signoff`` in the working
+checkout at commit ``aeafb31``), and each passed its check below. They are
+the views to integrate. The resolved ``datr_shift.sdc`` of releases 1.1,
+1.2 and 2.0 holds ``scan_en`` at its port, which stops the clock at every
+clock gate in OpenSTA, so it times hold at few registers behind the gates.
+Shift mode of those releases was not timed again with a mended file.
 
 Every view except the two copies of committed files is written from the
 same routed database, so the names of instances, nets and pins agree across
@@ -104,7 +107,11 @@ default) is stopped and fails as well. The checks are these.
      - contains no ``source`` command, is read without a warning, gives the
        same lines when written again, and gives the same worst setup and
        hold slack as the committed file (within 0.05 ps) in every path group
-       at SS, TT and FF, and from every input and to every output at SS
+       at SS, TT and FF, and from every input and to every output at SS. It
+       ends a timed hold path at as many cell pins at SS as the committed
+       file does, and in shift mode at no fewer than 0.9 of func mode's
+       (8,052 against 7,716 on release 2.0.1), since a clock that stops at a
+       clock gate leaves its registers untimed without a warning
    * - pin table
      - every port of ``datr.v`` listed exactly once, on a known edge and a
        signal layer, in order along each edge, with a clock domain

@@ -9,6 +9,36 @@ what the block expects from the chip around it. The ports and registers are
 described in the interface description, the plan and its budgets in the
 specification, and the delivered files in the hand-off description.
 
+Changes in release 2.0.1
+------------------------
+
+Release 2.0.1 keeps release 2.0's ports, pin places, outline, macro places,
+power grid, register map and behaviour. What changes for you is the
+following:
+
+* The shift-mode constraints hold ``scan_en`` at 1 on its loads but the
+  clock gates, so that shift mode times every register behind a gate (see
+  "Port budgets" below). Release 2.0's resolved ``datr_shift.sdc`` timed
+  hold at 259 cell pins at SS against 7,716 in func mode.
+* The database is built again, and a last repair stage mends the slew of
+  a few high-fanout nets and puts the scan-out gates behind the ``scan_en``
+  port buffer. Every hand-off view is written again from release 2.0.1's
+  database (run record 021), which is signed off. Take all of them in
+  place of release 2.0's, since instance names differ.
+* The scan chains keep their lengths (376 to 377 flip-flops) and four
+  lockup latches. Their order comes from the stitch stage, which runs
+  before the point where the rebuild departs from release 2.0; it was not
+  compared with release 2.0's chain listing, which was not kept.
+
+Release 2.0.1's database gives, at SS: insertion 310.1 ps on ``clk_core``,
+283.1 ps on ``clk_cfg``, 179.5 ps on ``clk_dec`` and 339.9 ps on
+``scan_clk``, and skew 59.3, 22.4, 36.3 and 60.2 ps. Its worst hold at FF is
++8.0 ps in functional mode (an input path from ``fe_sample`` to the capture
+packer) and +9.6 ps in shift mode, close to the 4 to 6 ps that a block's
+hold can lose in flat timing at the top, so time hold at FF flat, with the
+block's SPEF, before you sign off the chip. Its power on the workload at TT
+is 81.97 mW, and its static drop 1.16% on VDD and 1.48% on VSS.
+
 Changes in release 2.0
 ----------------------
 

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 has release 2.0's RTL, ports, registers, outline, pins, macro
+places and grid. What changes is the shift-mode constraints and the
+database built from them.
+
+* The shift-mode SDC holds ``scan_en`` at 1 on each of its loads but the
+  clock gates' ``SE`` and ``ENA`` pins. Release 2.0's file held the port,
+  and OpenSTA passes no clock edge through an ICG whose ``SE`` or ``ENA``
+  is held at 1, so its resolved ``datr_shift.sdc`` timed hold at 259 cell
+  pins at SS against 7,716 in func mode, without a warning. In shift mode
+  ``scan_en`` now carries the scan budget to the gate pins. The check of
+  each resolved SDC counts the timed hold endpoints against func mode.
+* A last repair stage runs on the routed database after the post-route
+  stage. It moves the scan-out gates' enable behind the ``scan_en`` port
+  buffer, repairs slew, repairs hold to the 16 ps margin again and routes
+  every net anew (DR29).
+* The database is a rebuild on another machine, and differs from release
+  2.0's from the tree stage on (DR26), so every hand-off view is written
+  again. Take all of them in place of release 2.0's.
+
+Release 2.0.1's database is that of run record 021 (``final.def`` MD5
+``e099c5aa06d956fbbfdbe027d63482e6``). ``make signoff THREADS=8`` in a
+clean clone of ``70525a6`` built it through the post-route stage. In the
+working checkout, with the files of ``aeafb31``, ``make fix``, ``make gds
+views`` and ``make signoff`` (each ``THREADS=8``) then ran the last repair
+stage, fill, GDS, the views, sign-off and every own script on that build
+folder. A single ``make signoff`` of ``aeafb31`` from an empty build folder
+was not run. Sign-off ended with ``SIGNOFF PASS datr: 29 passed``, every own
+script passed, and ``signoff run signoff/datr.toml --release`` after it
+ended with ``SIGNOFF PASS datr: 29 passed``. Its hand-off views are the ones to integrate.
+
+Open items of release 2.0.1
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - hold at FF
+     - +8.0 ps (func), +9.6 ps (shift), against a repair margin of 16 ps
+     - met; the last repair stage's own timing read +15.9 ps at FF on the
+       same wires, and the difference from sign-off was not analysed
+   * - repeatable rebuild
+     - the tree stage mirrored 13,365 cells in both runs on this machine
+       and 13,366 in both runs of release 2.0
+     - ``optimize_mirroring`` orders nets of equal length by address
+       (DR26); release 2.0's database could not be built again here
+   * - one-run rebuild
+     - not run
+     - the database was built in two steps (see above); a single ``make
+       signoff`` of ``aeafb31`` from an empty build folder was not run
+   * - ``scan_en`` loads on the port's net
+     - 16 scan-out gates, and a new flip-flop's ``SE`` in the functional
+       ECO stage
+     - the stitch stage and ``eco/eco.tcl`` still hang them there, and the
+       last repair stage moves them behind the port buffer
+   * - sign-off's ``clock_skew_ns`` figure
+     - 78.1 ps
+     - sign-off sets no bar on it; how it differs from the clock report's
+       figure per domain (60.2 ps) was not analysed
+   * - DRC coverage
+     - 94 of the die's 468 windows
+     - sign-off's deck runs on a drawn sample of windows by default, and no
+       other draw was run on this database
+   * - metal-only fix from the spares
+     - not tried
+     - DR20 is covered only by the fix that follows release 2.0
+   * - surviving mutants
+     - 1 of 30 and 4 of 20
+     - listed in ``tb/README.rst``
+
 Release 2.0
 -----------
 
@@ -21,7 +96,8 @@ folder. That run ended with ``SIGNOFF PASS datr: 28 passed`` (``lock`` not
 applicable in the clone) and every own script passing, the spare report
 included. ``signoff run signoff/datr.toml --release`` after it, in the
 working checkout at the same commit on run B's build folder, ended with
-``SIGNOFF PASS datr: 29 passed`` (``lock`` included). Its hand-off views are the ones to integrate.
+``SIGNOFF PASS datr: 29 passed`` (``lock`` included). Its hand-off views
+were the ones to integrate until release 2.0.1.
 
 A first clean-checkout run, of ``4fb86a5`` (run A), passed sign-off but
 failed the clock report: ``scan_clk`` insertion was 351.4 ps at SS against

@@ -186,6 +186,17 @@ are standard cells without taps, fill and decap.
      - 6,202 before fill
      - 42,917
      - 020
+   * - release 2.0.1: shift constraints through the clock gates, rebuilt on another machine (``make signoff`` of 70525a6 through the post-route stage) and the last repair stage at aeafb31
+     - ``rtl/`` equal to the locked RTL
+     - GDS, views, ``make signoff`` to its end with every step passing; ``--release`` after it
+     - +37.5 at SS, extracted (sign-off ``slack``)
+     - 0
+     - met at SS, TT and FF in both modes (+8.0 ps worst)
+     - 0
+     - 0 from the router and sign-off ``drc``, LVS passed
+     - 6,217 before fill
+     - 43,069
+     - 021
 
 Records
 -------
@@ -210,3 +221,4 @@ Records
 * 018 Release 1.2: the SLIPS register as a functional ECO
 * 019 Release 2.0: SLIPS in the RTL, spare cells and a full run of the flow
 * 020 Release 2.0 from a clean checkout
+* 021 Shift constraints through the clock gates, and release 2.0.1

@@ -8,119 +8,135 @@ latest soft decisions, so that the decoder can retry without waiting for
 another revolution. It is one flat block, `datr`, in ASAP7 at 1.08 GHz, with
 six units, eight SRAM macros and P = 5 interpolator lanes.
 
-![Release 2.0 layout, standard cells coloured by unit, spare clusters marked](runs/020-final-layout.png)
+![Release 2.0.1 layout, standard cells coloured by unit, spare clusters marked](runs/021-final-layout.png)
 
-The picture is release 2.0's routed database (run record 020, run B) with
-fill hidden: the eight macros along the south edge, the standard cells
-coloured by unit, and the 51 spare clusters marked (`flow/image.tcl` and
+The picture is release 2.0.1's routed database (run record 021) with fill
+hidden: the eight macros along the south edge, the standard cells coloured
+by unit, and the 51 spare clusters marked (`flow/image.tcl` and
 `flow/image.py` as `make layout-image MARK='spare_*'` runs them).
 
-**Status.** Release 2.0 is signed off, and its hand-off views are the ones
-to integrate. It is the full-layer revision: release 1.1's RTL with the
-`SLIPS` change folded in (equal to the locked RTL), 51 spare clusters for
-later metal-only fixes, and the whole flow run again on release 1.1's
-outline, pins, macro places and grid. Its database (run record 020, run B,
-`final.def` MD5 `10d91e6717ae17f6a662bc2f18d38912`) was built by `make
-signoff THREADS=8` in a clean clone of commit `22300b6` with an empty build
-folder. That run ended with `SIGNOFF PASS datr: 28 passed` (`lock` not
-applicable in the clone) and every own script passing; `signoff run signoff/datr.toml --release` after it, in the working
-checkout at the same commit on run B's build folder, ended with `SIGNOFF
-PASS datr: 29 passed` (`lock` included). A first
-clean-checkout run, of `4fb86a5`, missed `scan_clk` insertion (351.4 ps
-against 350 ps) and is kept in record 020. The figures below come from
-run B's database and commit `22300b6`; the commits after it change only
-documents.
+**Status.** Release 2.0.1 is signed off, and its hand-off views are the
+ones to integrate. It has release 2.0's RTL (equal to the locked RTL),
+outline, pins, macro places and grid, with the shift-mode constraints
+mended: they hold `scan_en` at 1 on each of its loads but the clock gates,
+so that shift mode times every register behind a gate (DR28). Its database
+(run record 021, `final.def` MD5 `e099c5aa06d956fbbfdbe027d63482e6`) was
+built on this machine in two steps: `make signoff THREADS=8` in a clean
+clone of `70525a6` with an empty build folder, through the post-route
+stage, and then `make fix`, `make gds views` and `make signoff` (each
+`THREADS=8`) in the working checkout with the files of `aeafb31`, on the
+same build folder, which ran the new last repair stage (DR29), fill, GDS,
+the views, sign-off (`SIGNOFF PASS datr: 29 passed`) and every own
+script. `signoff run signoff/datr.toml --release` after it ended with
+`SIGNOFF PASS datr: 29 passed`. A single `make signoff` of `aeafb31` from an empty build
+folder was not run. Release 2.0's database (record 020) could not be read
+again on this machine, and the rebuild differs from it from the tree stage
+on (DR26). The figures below come from record 021's database and commit
+`aeafb31`; the commits after it change only documents.
 
 ## Targets
 
-Figures come from release 2.0's database (run record 020, run B): the
-sign-off run and the own reports inside its `make signoff`. Release 1.2's
-figures (record 018) stand beside them. The macros have a typical Liberty
-only, so every timing figure that touches them is an estimate.
+Figures come from release 2.0.1's database (run record 021): the sign-off
+run and the own reports inside its `make signoff`. Release 2.0's figures
+(record 020, run B) stand beside them; its shift-mode hold was timed with
+the constant moved in the reports' own session. The macros have a typical
+Liberty only, so every timing figure that touches them is an estimate.
 
-| target | limit | release 2.0 (record 020) | release 1.2 (record 018) | corner and mode | state |
+| target | limit | release 2.0.1 (record 021) | release 2.0 (record 020) | corner and mode | state |
 |---|---|---|---|---|---|
 | lanes P | 3 to 5 | 5 | 5 | | met |
-| size | about 48,000 instances planned | 42,917 standard cells routed (1,071 of them spares), 36,805 synthesized | 39,804 routed, 36,805 synthesized | | reported as is; planned size corrected to about 39,400 (specification, "Planned size") |
-| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +27.1 ps worst | +28.7 ps | SS func (sign-off `slack`) | met |
-| hold with 8 ps uncertainty | 0 ps | +33.2 / +15.7 / +2.1 ps func, +21.9 / +12.5 / +8.7 ps shift | +26.7 / +12.4 / +3.4 func, +20.4 / +7.6 / +0.8 shift | SS / TT / FF | met; 16 ps repair margin, 7 to 14 ps below it at FF |
-| skew per domain | 80 ps | clk_core 61.0, clk_cfg 24.0, clk_dec 39.3, scan_clk 61.0 ps | 68.4, 32.9, 36.6, 68.4 ps | SS (worst corner), both modes | met |
-| insertion delay | 350 ps | clk_core 309.7, clk_cfg 285.3, clk_dec 182.8, scan_clk 339.3 ps | 312.1, 279.8, 180.5, 341.7 ps | SS (worst corner), both modes | met |
-| clock-pin slew | 60 ps at TT (sign-off) | 35.2 ps | 36.6 ps | TT, both modes | met |
-| hold buffers and delay cells | 10% of standard-cell area | 6.82% (4,189 cells, 423.0 um2) | 4.02% (2,312 cells, 236.0 um2) | | met |
-| SLVT share | 25% of cells | 7.58% (3,254 of 42,917) | 8.71% (3,465 of 39,804) | | met |
+| size | about 48,000 instances planned | 43,069 standard cells routed (1,071 of them spares), 36,805 synthesized | 42,917 routed, 36,805 synthesized | | reported as is; planned size corrected to about 39,400 (specification, "Planned size") |
+| setup with 3% uncertainty and 5% OCV, extracted | 0 ps | +37.5 ps worst | +27.1 ps | SS func (sign-off `slack`) | met |
+| hold with 8 ps uncertainty | 0 ps | +40.7 / +23.1 / +8.0 ps func, +29.4 / +20.8 / +9.6 ps shift | +33.2 / +15.7 / +2.1 func, +21.9 / +12.5 / +8.7 shift | SS / TT / FF | met; 16 ps repair margin, 6 to 8 ps below it at FF |
+| skew per domain | 80 ps | clk_core 59.3, clk_cfg 22.4, clk_dec 36.3, scan_clk 60.2 ps | 61.0, 24.0, 39.3, 61.0 ps | SS (worst corner), both modes | met |
+| insertion delay | 350 ps | clk_core 310.1, clk_cfg 283.1, clk_dec 179.5, scan_clk 339.9 ps | 309.7, 285.3, 182.8, 339.3 ps | SS (worst corner), both modes | met |
+| clock-pin slew | 60 ps at TT (sign-off) | 33.8 ps | 35.2 ps | TT, both modes | met |
+| data-pin slew | 320 ps (Liberty) | 273.4 ps worst, no pin over | no pin over | SS / TT / FF, both modes (sign-off `electrical`) | met |
+| hold buffers and delay cells | 10% of standard-cell area | 7.05% (4,339 cells, 438.3 um2) | 6.82% (4,189 cells, 423.0 um2) | | met |
+| SLVT share | 25% of cells | 7.56% (3,256 of 43,069) | 7.58% (3,254 of 42,917) | | met |
 | one pass | 36,864/5 + 184 = 7,556.8 cycles | PASS_CYCLES 7,395 on the RTL and on the final netlist; PASS_DONE in cycle 7,398 | same | | met |
-| static IR drop per rail | 2.5% | 1.15% VDD, 1.47% VSS | 1.44% VDD, 1.53% VSS | TT | met |
-| scan chains | 16, balanced within 5% | 16 chains of 376 to 377 flip-flops (0.3%), 102 spares at the chain ends, 4 lockup latches; every chain shifts on the final netlist | 368 to 386 (4.7%), 2 lockup latches | shift | met |
+| static IR drop per rail | 2.5% | 1.16% VDD, 1.48% VSS | 1.15% VDD, 1.47% VSS | TT | met |
+| scan chains | 16, balanced within 5% | 16 chains of 376 to 377 flip-flops (0.3%), 102 spares at the chain ends, 4 lockup latches; every chain shifts on the final netlist | same | shift | met |
 | outline | 44,200 to 45,300 um2 | 44,640 um2 (389.9 x 114.5 um), pins, macros and grid equal to release 1.1's (floorplan check) | same | | met |
-| spare cells | a cluster within about 25 um of every cell | 51 clusters, 1,071 cells, 116.7 um2; nearest spare of each kind within 20.4 to 22.4 um | none | | met |
+| spare cells | a cluster within about 25 um of every cell | 51 clusters, 1,071 cells, 116.7 um2; nearest spare of each kind within 20.4 to 22.4 um | 51 clusters, 1,071 cells; nearest spare of each kind within 20.4 to 22.4 um | | met |
 
 Hold by group (requirement 7), worst slack at SS / TT / FF from `make
-hold-report` on release 2.0's database, with the hold cells that delay each
-group's endpoints:
+hold-report` on release 2.0.1's database, which reads the shift-mode file
+as sign-off does, with the hold cells that delay each group's endpoints
+(func mode's count where the modes differ):
 
 | group | func | shift | hold cells |
 |---|---|---|---|
-| clk_cfg to clk_core | 52.6 / 29.9 / 9.7 ps | 175.6 / 119.7 / 87.0 ps | 5, 0.5 um2 |
-| clk_core to clk_cfg | 79.0 / 52.0 / 32.5 ps | 210.8 / 146.6 / 110.3 ps | 0 |
-| output FIFO macro, `wclk` port | 83.1 / 41.8 / 17.9 ps | 94.9 / 46.9 / 19.2 ps | 70, 7.1 um2 |
-| output FIFO macro, `rclk` port | 114.5 / 59.3 / 27.5 ps | same | 6, 0.6 um2 |
-| soft FIFO macro, `wclk` port | 118.8 / 63.5 / 31.9 ps | same | 70, 7.1 um2 |
-| soft FIFO macro, `rclk` port | 91.0 / 43.6 / 16.0 ps | same | 5, 0.5 um2 |
-| sample macros 0 to 3 (worst) | 95.9 / 42.2 / 11.6 ps | 95.9 / 42.2 / 11.6 ps | 259 to 265 each, 26.4 to 27.0 um2 each |
-| soft macros 0 and 1 (worst) | 102.6 / 46.3 / 13.0 ps | 103.9 / 48.1 / 15.6 ps | 261 each, 26.6 um2 each |
-| scan segments | | 21.9 / 12.5 / 8.7 ps | 3,338, 340.7 um2 |
-| scan domain changes (4 lockup latches) | | 39.9 / 24.5 / 16.0 ps | 1, 0.1 um2 |
+| clk_cfg to clk_core | 49.6 / 27.8 / 12.1 ps | 161.7 / 110.3 / 79.5 ps | 53, 5.4 um2 (5 in shift mode) |
+| clk_core to clk_cfg | 83.2 / 55.4 / 35.8 ps | 217.6 / 151.9 / 114.8 ps | 2, 0.2 um2 (none in shift mode) |
+| output FIFO macro, `wclk` port | 84.2 / 42.5 / 18.3 ps | 93.6 / 46.5 / 19.3 ps | 70, 7.1 um2 |
+| output FIFO macro, `rclk` port | 114.3 / 59.2 / 27.4 ps | same | 6, 0.6 um2 |
+| soft FIFO macro, `wclk` port | 115.9 / 60.9 / 28.7 ps | same | 70, 7.1 um2 |
+| soft FIFO macro, `rclk` port | 146.6 / 74.8 / 34.1 ps | 158.8 / 89.1 / 49.9 ps | 6, 0.6 um2 |
+| sample macros 0 to 3 (worst) | 89.5 / 38.5 / 9.6 ps | same | 259 to 266 each, 26.4 to 27.1 um2 each |
+| soft macros 0 and 1 (worst) | 104.3 / 47.9 / 15.2 ps | same | 262 to 263 each, 26.7 to 26.8 um2 each |
+| scan segments (6,024 endpoints) | | 29.4 / 20.8 / 10.7 ps | 3,450, 352.1 um2 |
+| scan domain changes (4 lockup latches) | | 40.1 / 24.8 / 16.1 ps | 1, 0.1 um2 |
+
+Sign-off's worst func hold at FF, +8.0 ps, is an input path
+(`fe_sample[15]` to the capture packer), which the groups above leave out.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-* Release 2.0, signed off: `make signoff` in a clean clone of `22300b6`
-  with an empty build folder ran to its end with `SIGNOFF PASS` and every
-  own script passing, the spare report included, and `signoff run
-  signoff/datr.toml --release` after it ended with `SIGNOFF PASS datr: 29
-  passed`.
-* The RTL of release 2.0, equal to the locked RTL (`signoff lock`), with
-  the model, cases, bench and bench notes of the `SLIPS` change; the bench,
-  coverage (99.8% lines, 99.5% branches), mutants (29 of 30, 16 of 20),
-  gate-level simulation, equivalence and the proof against the RTL pass on
-  it.
+* Release 2.0.1, signed off on record 021's database: `make signoff` ended
+  with `SIGNOFF PASS datr: 29 passed` and every own script passing, the
+  spare report included, and `signoff run signoff/datr.toml --release`
+  after it ended with `SIGNOFF PASS datr: 29 passed`.
+* The shift-mode constraints time every register behind a clock gate. The
+  check of each resolved SDC in the views stage counts the cell pins that
+  end a timed hold path at SS and fails when shift mode has clearly fewer
+  than func mode; it failed with release 2.0's file (259 against 7,716)
+  and passes now (8,052 against 7,716). The own reports no longer move the
+  constant in their session.
+* The last repair stage (`flow/fix.tcl`) on the routed database: the
+  scan-out gates' enable behind the `scan_en` port buffer, slew, hold at the
+  16 ps margin, a fresh route, and a stop on any slew, capacitance or hold
+  violation left.
+* The RTL of release 2.0, equal to the locked RTL (`signoff lock`); the
+  bench, coverage (99.8% lines, 99.5% branches), mutants (29 of 30, 16 of
+  20), gate-level simulation, equivalence and the proof against the RTL
+  pass on it.
 * The spare cells: the insertion stage, the spare report and its planted
   faults (CI and `make signoff`), and their derivation in
   `doc/floorplan.rst`.
 * The flow from synthesis to GDS on the kept floorplan, with the hold
   repair margin of 16 ps derived in `doc/floorplan.rst`, and the hand-off
-  views of run B's database.
-* Sign-off with `--record` on record 019's database, the first complete
-  database of release 2.0 (`SIGNOFF PASS`, 28 checks); run B's figures lie
-  within 2% of those rows.
-* The specification, interface description, integration notes and review
-  table describe `SLIPS` as part of the block; DR18 to DR27 are in the
-  review table.
-* The ECO stage stays for later functional changes. It now spreads new
-  flip-flops over the shortest chains (369 to 371 on release 1.2's patch,
-  against 368 to 386), reads the chain listing with its escaped names, and
-  names its congestion report on every incremental route, which ends the
-  garbled file name: the global router kept a pointer to an earlier call's
-  freed name.
+  views of record 021's database.
+* The interface description and specification give the port and register
+  rules that a reader of the ports needs, `OUT_BUSY` with no frame among
+  them; DR18 to DR29 are in the review table.
+* The ECO stage (`eco/`) stays for later functional changes.
 
 Open:
 
-* A rebuild is not bit for bit. The tree stage's `optimize_mirroring`
-  mirrored 13,366 cells in both clean-checkout runs of record 020 and
-  13,365 in record 019's working run, from the same placement, and every
-  later stage followed (DR26). Its public source orders nets of equal
-  length by their addresses in memory; the installed build's source was
-  not read. Run A's database missed `scan_clk` insertion by 1.4 ps where
-  record 019's had met it by 0.4 ps; the post-route stage now takes the
-  leaves out of small late gated trees (DR27), and run B has 10.7 ps to
-  spare.
-* Hold at FF is +2.1 ps in func mode (`u_fetch` slot registers) and +8.7 ps
-  in shift mode, below the 16 ps repair margin: the final route took 13.9
-  ps from the repaired figures.
-* Sign-off's own `clock_skew_ns` figure reads 80.1 ps; sign-off sets no bar
-  on it, and how it differs from the clock report's 61.0 ps per domain was
+* A rebuild is not bit for bit across machines. The tree stage's
+  `optimize_mirroring` mirrored 13,365 cells in record 019's working run
+  and in both runs of record 021 on this machine, and 13,366 in both runs
+  of record 020, from the same placement, and every later stage followed
+  (DR26). Two runs on this machine gave the same tree-stage database byte
+  for byte. Release 2.0's database could not be built again here.
+* Hold at FF is +8.0 ps in func mode (an input path of the capture packer)
+  and +9.6 ps in shift mode (a sample macro's data input), below the 16 ps
+  repair margin and close to the 4 to 6 ps that the integrator's flat
+  timing can take away. The last repair stage's own timing read +15.9 ps
+  at FF on the same wires; the difference from sign-off was not analysed.
+* The stitch stage still hangs the scan-out gates on the `scan_en` port's
+  own net, and the functional ECO stage (`eco/eco.tcl`) hangs a new
+  flip-flop's `SE` there too; the last repair stage moves them behind the
+  port buffer. The stitch stage was left as it is, because a change there
+  rebuilds every later stage.
+* `flow/fix.tcl` repeats the post-route stage's clearing and routing steps
+  (about 35 lines) instead of sharing them, because moving them into a
+  shared file would change the post-route stage's inputs and rebuild it.
+* Sign-off's own `clock_skew_ns` figure reads 78.1 ps; sign-off sets no bar
+  on it, and how it differs from the clock report's 60.2 ps per domain was
   not analysed.
 * Surviving mutants: sign-off's draw leaves 1 of 30 and 4 of 20 on the RTL
   (the fetch unit's `line_valid` reset term, a lane gate's enable, two
@@ -128,9 +144,7 @@ Open:
   earlier draws' survivors with the unit checks and proofs that catch them.
 * The size is below the 48,000 estimate, reported as is.
 * Sign-off's DRC ran on 94 of the die's 468 windows, the sample that it
-  draws by default. Four more draws (`--seed` 2 to 5) on record 019's
-  database and two (`--seed` 2 and 3) on release 2.0's found no violation;
-  how many distinct windows they cover together was not counted.
+  draws by default; no other draw was run on record 021's database.
 * The metal-only fix that the spares serve has not been tried (DR20).
 * With new flip-flops spread over the chains, the ECO stage added 3,178 um
   of scan wire on release 1.2's patch (187 um before), because it places one
@@ -157,18 +171,18 @@ and `make mutant-proofs`, builds the flow through global placement, the
 spare cells, scan stitching and detailed placement with the floorplan check
 (chains included) and the spare report with its planted faults, and runs
 `signoff run signoff/datr.toml --early` on the placed database. A clean
-clone with an empty `HOME` passed it in 13 minutes at commit `22300b6`
-(`THREADS=4`, beside a sign-off run); later commits change only documents.
+clone with an empty `HOME` passed it in 13 minutes at commit `aeafb31`
+(`THREADS=4`, beside a layout run); later commits change only documents.
 
 Other targets are listed by `make help`. `make signoff` builds every stage
 from synthesis to GDS and the views in `build/datr/`, then runs `signoff
 run signoff/datr.toml` and the own scripts (`make own-checks`, `make
 scan-shift`, `make xcheck`, `make xcheck-netlist`, `make workload-netlist`,
 the floorplan check and `make spare-report` on the final database), and
-fails at the end if any of them failed, in about 2 hours 40 minutes.
-`THREADS=8`, the default, is the count to which every figure is pinned; a
-rebuild need not give the same `final.def` (DR26). It runs outside CI. Build outputs go
-to `build/datr/`. Make `build/` a link to a folder of your own outside the
+fails at the end if any of them failed, in about 3 hours. `THREADS=8`,
+the default, is the count to which every figure is pinned; a rebuild on
+another machine need not give the same `final.def` (DR26). It runs outside
+CI. Build outputs go to `build/datr/`. Make `build/` a link to a folder of your own outside the
 checkout if you want results to survive a new checkout.
 
 The functional ECO stage (`eco/`, `mk/patch.mk`) stays for a later
@@ -176,14 +190,22 @@ functional change on a routed database. It needs a patch, a sign-off
 configuration and a frozen table named on the command line (`make
 eco-checks ECO_PATCH=... ECO_CONFIG=... ECO_FROZEN=...`); the head has none.
 
+### Release 2.0
+
+Commit `22300b6` holds release 2.0's flow and constraints. On record 020's
+machine its `make signoff` gave release 2.0 (`final.def` MD5
+`10d91e6717ae17f6a662bc2f18d38912`); on this machine the same flow gave
+another tree stage (DR26), and its shift-mode file times hold at few
+registers behind the clock gates (DR28). Release 2.0's views are replaced
+by release 2.0.1's.
+
 ### Releases 1.1 and 1.2
 
 Commit `5c39ea8` rebuilds both earlier releases. There `make gds` gives
 release 1.1 (`final.def` MD5 `8911a58e621b9da7902f5ae11e3fc1bf`) and `make
 eco-layout` gives release 1.2 on it (`build/eco/final.def` MD5
 `ddbef612be5b90a519114cf844c58423`), and `make signoff` signs both off
-(run record 018). Their hand-off views stay valid until the integrators
-take release 2.0's.
+(run record 018). Their hand-off views are replaced by release 2.0.1's.
 
 ## Layout of the repository
 
