@@ -147,9 +147,9 @@ section "Resets". Note these effects at the boundary:
 * While ``clk_core`` is in reset, a write to ``CONTROL`` is answered with
   SLVERR.
 * Reset the master's side of the ``cfg_`` port with ``rst_cfg_n``, because
-  AXI4-Lite has one reset for both sides of a port. What happens to a request
-  that the reset meets is given in the interface description, section
-  "Resets".
+  AXI4-Lite has one reset for both sides of a port. Which requests are
+  carried out around the fall of the pin is given in the ``rst_cfg_n`` row of
+  the interface description, section "Resets".
 * A ``clk_core`` reset alone does not cut the output frame. The block
   completes the frame with zero beats, so the decoder must go on taking beats
   to the frame's length.

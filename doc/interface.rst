@@ -323,11 +323,10 @@ cycle, and at any length above the minimum.
        Commands written before the reset are not repeated by it. An event that
        happens during the reset is reported once the reset ends.
        Reset the master's side of the port with ``rst_cfg_n`` as well. A
-       request that the reset meets before its response is presented,
-       including one taken in the first ``clk_cfg`` cycles after the pin
-       falls, has no effect, and any response to it falls within the master's
-       reset. A command whose B response was presented before the pin fell is
-       carried out.
+       command whose AW and W were both taken before the pin fell is carried
+       out, even if its B response falls within the reset. A request taken
+       after the pin falls has no effect, and any response to it falls within
+       the master's reset.
    * - ``rst_dec_n``
      - aborts a running pass (PASS_ABORTED), discards a partial soft load and
        the soft-set flag, drops the output frame, and empties both FIFOs. The
